@@ -1,0 +1,301 @@
+Asana-BOOK interface
+====================
+
+Asana-BOOK keeps a price-level book for 128 option series, bid and ask side each,
+and answers every update with one record that carries the top four levels of the
+side it touched. This document gives what is seen at the ports and registers. It
+is the reference for the testbench and the transaction-level model, so every rule
+that a check needs is stated here once.
+
+Ports
+-----
+
+All data ports are synchronous to the clock named in the table. Resets are active
+low and asynchronous to every clock.
+
+=================  =====  =========  ===========================================
+Port               Dir    Clock      Use
+=================  =====  =========  ===========================================
+``clk``            in                core clock, 1241.2 ps (805.66 MHz)
+``rst_n``          in     none       core reset
+``upd_valid``      in     ``clk``    update offered
+``upd_ready``      out    ``clk``    update taken when both are high at an edge
+``upd_data[127]``  in     ``clk``    update word, layout below
+``rec_valid``      out    ``clk``    record offered
+``rec_ready``      in     ``clk``    record taken when both are high at an edge
+``rec_data[256]``  out    ``clk``    record word, layout below
+``reg_clk``        in                register port clock, 10 ns, unrelated to ``clk``
+``reg_rst_n``      in     none       register port reset
+``reg_req``        in     ``reg_clk``  request, four-phase
+``reg_ack``        out    ``reg_clk``  acknowledge, four-phase
+``reg_we``         in     ``reg_clk``  write when high, read when low
+``reg_addr[16]``   in     ``reg_clk``  word address
+``reg_wdata[32]``  in     ``reg_clk``  write data
+``reg_rdata[32]``  out    ``reg_clk``  read data, valid while ``reg_ack`` is high
+``scan_en``        in                shift enable, low in functional mode
+``scan_in[9]``     in                chain inputs, 0 to 7 on ``clk``, 8 on ``reg_clk``
+``scan_out[9]``    out               chain outputs, same order
+=================  =====  =========  ===========================================
+
+``upd_valid``/``upd_ready`` and ``rec_valid``/``rec_ready`` follow the usual
+valid/ready rules. Once ``upd_valid`` is high, the update and ``upd_valid`` must
+hold until the transfer. ``upd_ready`` may rise and fall without ``upd_valid``
+(in normal operation it is high on every second cycle only). ``rec_valid`` and
+``rec_data`` hold until the record is taken.
+
+Update word
+-----------
+
+=========  =============  =====================================================
+Bits       Field          Meaning
+=========  =============  =====================================================
+6:0        series         series number, 0 to 127
+7          side           0 bid, 1 ask
+9:8        op             0 add, 1 modify, 2 delete, 3 not defined
+15:10      reserved       ignored
+39:16      price          price in ticks, unsigned
+63:40      size_delta     signed, two's complement
+71:64      count_delta    signed, two's complement
+87:72      sequence       echoed in the record
+127:88     reserved       ignored
+=========  =============  =====================================================
+
+Record word
+-----------
+
+=========  =============  =====================================================
+Bits       Field          Meaning
+=========  =============  =====================================================
+6:0        series         from the update
+7          side           from the update
+9:8        result         0 applied, 1 dropped unmatched, 2 dropped beyond the
+                          pool, 3 dropped malformed
+10         recentered     the update moved the window of its side
+15:11      reserved       zero
+31:16      sequence       from the update
+87:32      level 0        best level of the side
+143:88     level 1        second level
+199:144    level 2        third level
+255:200    level 3        fourth level
+=========  =============  =====================================================
+
+A level is 56 bits: price in bits 23:0, size in bits 47:24 and order count in
+bits 55:48. A live level always has a size of at least 1, so an empty position is
+all zero. Levels are listed from the best price (highest bid, lowest ask) and
+never repeat a price. The record shows the side after the update, including
+updates that were dropped.
+
+Book rules
+----------
+
+Each side keeps a window of ``W`` consecutive ticks (``W`` is ``WINDOW_LEVELS``,
+32 in this build) starting at the side's anchor ``A``, so the window holds ticks
+``A`` to ``A+W-1``. For bids the best end of the window is its top and the far
+end its bottom. For asks it is the other way round. Each side also has a pool of
+up to four levels that lie beyond the far end of the window. After core reset
+every side has an empty window, anchor 0 and an empty pool.
+
+Each side keeps these properties after every update. The model and the testbench
+check them.
+
+* The pool is empty whenever the window is empty.
+* Every pool level lies beyond the far end of the window.
+* No two levels of a side share a price.
+
+An update is handled in this order.
+
+#. An undefined ``op``, or an add with ``size_delta`` of zero or below, is
+   dropped as malformed.
+#. With an empty window, an add re-centers the side on its own price (the
+   pool is empty by the first property above) and then adds the level. A modify
+   or delete is dropped unmatched.
+#. A price inside the window is applied to its level. An add to a free level
+   starts from size 0 and count 0. A modify or delete of a free level is dropped
+   unmatched.
+#. A price beyond the best end re-centers on an add. A modify or delete there is
+   dropped unmatched, because no level can live beyond the best end.
+#. A price beyond the far end goes to the pool. A used pool slot with the same
+   price takes an add, modify or delete as a window level would. Without a match
+   an add takes a free slot. With the pool full, an add nearer than the farthest
+   pool level replaces it, and the replaced level is lost and counted
+   (``DROP_DISPLACED``). Any other add is dropped beyond the pool. A modify or
+   delete without a match is dropped unmatched.
+
+Sizes and counts saturate. The new size of an add or modify is
+``old + size_delta``. Above 16,777,215 it stays at 16,777,215. At zero or below
+the level is removed, and below zero it is also counted (``UNDERFLOWS``). The new
+count is ``old + count_delta``, held within 0 to 255 (a level may have a count of
+0). A delete removes the level whatever its deltas.
+
+If an update leaves the window empty while the pool holds a level, the side
+re-centers on the pool's best level.
+
+Re-center
+~~~~~~~~~
+
+A re-center on target price ``t`` places ``t`` at ``h`` ticks inside the best
+end, where ``h`` is the headroom of the series (``HEADROOM`` field, limited to
+``W-1``). The new anchor is ``t + h - (W-1)`` for bids and ``t - h`` for asks,
+clamped to the range 0 to ``2**24 - W``. The clamp keeps cheap options (a few
+ticks) and the top of the price range inside the window, with ``t`` still in it.
+
+* Window levels whose price falls outside the new window are evicted to the pool
+  (``EVICTIONS``).
+* Pool levels whose price falls inside the new window return to it
+  (``RECALLS``).
+* The pool then keeps the four nearest of the evicted and remaining pool levels,
+  and the rest are lost (``DROP_EVICTED``).
+
+An add that re-centers sets ``recentered`` in its record. So does an update whose
+result empties the window and makes it re-center on the pool.
+
+Example, bid side of series 5 with headroom 8, ``W`` = 32:
+
+================================  ============================  ===============
+Update                            Window and pool after         Record levels
+================================  ============================  ===============
+add 1000, size 10                 anchor 977, {1000}            1000
+add 990, size 4                   {1000, 990}                   1000, 990
+add 1020, size 7 (beyond best)    anchor 997, {1020, 1000},     1020, 1000, 990
+                                  pool {990}
+delete 1020                       {1000}, pool {990}            1000, 990
+delete 1000 (window empties)      anchor 967, {990}, pool {}    990
+================================  ============================  ===============
+
+Publisher
+~~~~~~~~~
+
+The record lists the window's levels from the best end, then the pool's levels
+in price order from the nearest, up to four in all. Because every pool level lies
+beyond the far end, window and pool levels never interleave.
+
+Timing
+------
+
+Updates are taken at most once every two cycles. With ``rec_ready`` held high and
+no re-center, the record of an update accepted in cycle ``n`` is offered no later
+than cycle ``n+9`` (the design gives ``n+6``). Records leave in the order in which
+the updates were accepted, one record for each update.
+
+A re-center holds ``upd_ready`` low. With ``upd_valid`` held high, the accept
+after a re-centering update comes at most 8 cycles later than it would have with
+no re-center.
+
+``upd_ready`` is high only when the record FIFO can take the records of every
+update in flight and one more, so ``rec_ready`` low for long enough stops
+ingress and never loses a record.
+
+Register port
+-------------
+
+A transfer is four-phase. The host sets ``reg_addr``, ``reg_we`` and
+``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises.
+``reg_rdata`` is valid while ``reg_ack`` is high. The host then lowers
+``reg_req``, the block lowers ``reg_ack``, and the host may start the next
+transfer once ``reg_ack`` is low. A transfer takes about eight ``reg_clk``
+cycles.
+
+Addresses count 32-bit words. Reads of an unused address return 0, and writes to
+it or to a read-only register are acknowledged and have no effect.
+
+===============  =================  ======  ===========================================
+Address          Name               Access  Content
+===============  =================  ======  ===========================================
+0x0000           ``INFO``           RO      7:0 ``W``, 15:8 series count minus 1 (127)
+0x0001           ``CONTROL``        RW      0 ``HOLD`` (ingress held while 1), 1
+                                            ``CLEAR`` (write 1 to zero every counter,
+                                            reads 0); reset 0
+0x0010           ``ACCEPTED``       RO      updates accepted
+0x0011           ``RECORDS``        RO      records taken at the record port
+0x0012           ``RECENTERS``      RO      re-centers
+0x0013           ``EVICTIONS``      RO      levels moved from window to pool
+0x0014           ``RECALLS``        RO      levels moved from pool to window
+0x0015           ``DROP_UNMATCHED`` RO      modifies and deletes that matched no level
+0x0016           ``DROP_FAR``       RO      adds dropped beyond the pool
+0x0017           ``DROP_MALFORMED`` RO      malformed updates
+0x0018           ``DROP_DISPLACED`` RO      pool levels replaced by a nearer add
+0x0019           ``DROP_EVICTED``   RO      levels lost at a re-center
+0x001A           ``UNDERFLOWS``     RO      modifies that took a size below zero
+0x1000 + 2s      ``CONFIG0[s]``     RW      4:0 ``HEADROOM`` of series ``s``,
+                                            31:5 stored only; reset 8
+0x1001 + 2s      ``CONFIG1[s]``     RW      stored only; reset 0
+===============  =================  ======  ===========================================
+
+Counters are 32 bits wide and wrap. Core reset and ``CLEAR`` zero them. The
+configuration rows of both sides of a series are shared.
+
+Meeting requests
+----------------
+
+=====================================  ==========================================
+Case                                   Outcome
+=====================================  ==========================================
+Back-to-back updates on one series     Each sees the book as the one before
+and side                               left it, as if they were far apart.
+Update right after a re-center         Sees the re-centered side.
+Register write to ``CONFIG0[s]``       The update uses the old or the new
+while an update of series ``s`` is     headroom, never a mix. Which one is free.
+in flight
+Register write to ``CONFIG0[s]`` and   Each word write leaves the other word as
+``CONFIG1[s]`` in turn                 it was.
+Read of a counter while it counts      Returns the value before or after that
+                                       event; which one is free.
+``CLEAR`` while a counter counts       The event is either counted after the
+                                       clear or lost; which one is free.
+Pool full and a nearer add             The farthest pool level is replaced.
+``rec_ready`` low, FIFO full           ``upd_ready`` stays low; no record is lost.
+=====================================  ==========================================
+
+Resets
+------
+
+Each reset is taken into its own clock domain through a three-stage chain. The
+port that the reset closes shuts one cycle before the logic behind it is reset,
+and opens only after that logic has left reset. A transfer that completes before
+the port shuts is lost with the logic. Both resets must be held low for at least
+80 ns (eight ``reg_clk`` cycles, 64 ``clk`` cycles).
+
+Core reset alone (``rst_n``)
+  From the second ``clk`` edge after ``rst_n`` falls, ``upd_ready`` and
+  ``rec_valid`` are low. One cycle later the pipeline, the record FIFO, the pool
+  maps and the counters are cleared, and updates in flight and records not yet
+  taken are lost. After ``rst_n`` rises the block clears the series state and
+  writes every configuration row to its reset value, one row a cycle for 256
+  cycles (the sweep), and only then raises ``upd_ready``. A register request that
+  is pending or arrives meanwhile waits and is served after the sweep. A request
+  that the core had not finished when the reset came is served again from the
+  start, so a write is repeated and a read returns the value after the reset.
+
+Register port reset alone (``reg_rst_n``)
+  From the second ``reg_clk`` edge after ``reg_rst_n`` falls, ``reg_ack`` is low,
+  and the request to the core is withdrawn one cycle later. An access that the
+  core has begun is finished, so a write takes effect whole or not at all and
+  never reaches another row. A new request is taken only after the core has
+  finished the old one. Updates and records are not affected.
+
+Both resets
+  Both effects apply.
+
+At every phase of a transfer:
+
+======================  ==============================  ==============================
+Phase                   ``rst_n`` alone                 ``reg_rst_n`` alone
+======================  ==============================  ==============================
+``reg_req`` high, not   The request waits for the       The request is withdrawn. A
+yet seen by the core    sweep, then is served.          ``reg_req`` still high after
+                                                        the reset is a new request.
+Core serving            Served again after the sweep.   Finished by the core, no
+                                                        acknowledge.
+``reg_ack`` high        ``reg_ack`` stays high until    ``reg_ack`` falls. The data
+                        ``reg_req`` falls.              was delivered.
+``reg_req`` low,        ``reg_ack`` falls as usual.     ``reg_ack`` falls.
+``reg_ack`` high
+======================  ==============================  ==============================
+
+Scan
+----
+
+With ``scan_en`` high every flop shifts, the memories are neither read nor
+written, and every clock gate is open. The eight ``clk`` chains and the
+``reg_clk`` chain are balanced within their domain. Chains invert between flops,
+because the kit's scan flop has only an inverted output.
