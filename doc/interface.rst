@@ -13,29 +13,31 @@ Ports
 All data ports are synchronous to the clock named in the table. Resets are active
 low and asynchronous to every clock.
 
-=================  =====  =========  ===========================================
-Port               Dir    Clock      Use
-=================  =====  =========  ===========================================
+=================  ===  ===========  =================================================
+Port               Dir  Clock        Use
+=================  ===  ===========  =================================================
 ``clk``            in                core clock, 1241.2 ps (805.66 MHz)
-``rst_n``          in     none       core reset
-``upd_valid``      in     ``clk``    update offered
-``upd_ready``      out    ``clk``    update taken when both are high at an edge
-``upd_data[127]``  in     ``clk``    update word, layout below
-``rec_valid``      out    ``clk``    record offered
-``rec_ready``      in     ``clk``    record taken when both are high at an edge
-``rec_data[256]``  out    ``clk``    record word, layout below
+``rst_n``          in   none         core reset
+``upd_valid``      in   ``clk``      update offered
+``upd_ready``      out  ``clk``      update taken when both are high at an edge
+``upd_data[128]``  in   ``clk``      update word, layout below
+``rec_valid``      out  ``clk``      record offered
+``rec_ready``      in   ``clk``      record taken when both are high at an edge
+``rec_data[256]``  out  ``clk``      record word, layout below
 ``reg_clk``        in                register port clock, 10 ns, unrelated to ``clk``
-``reg_rst_n``      in     none       register port reset
-``reg_req``        in     ``reg_clk``  request, four-phase
-``reg_ack``        out    ``reg_clk``  acknowledge, four-phase
-``reg_we``         in     ``reg_clk``  write when high, read when low
-``reg_addr[16]``   in     ``reg_clk``  word address
-``reg_wdata[32]``  in     ``reg_clk``  write data
-``reg_rdata[32]``  out    ``reg_clk``  read data, valid while ``reg_ack`` is high
+``reg_rst_n``      in   none         register port reset
+``reg_req``        in   ``reg_clk``  request, four-phase
+``reg_ack``        out  ``reg_clk``  acknowledge, four-phase
+``reg_we``         in   ``reg_clk``  write when high, read when low
+``reg_addr[16]``   in   ``reg_clk``  word address
+``reg_wdata[32]``  in   ``reg_clk``  write data
+``reg_rdata[32]``  out  ``reg_clk``  read data, valid while ``reg_ack`` is high
 ``scan_en``        in                shift enable, low in functional mode
 ``scan_in[9]``     in                chain inputs, 0 to 7 on ``clk``, 8 on ``reg_clk``
 ``scan_out[9]``    out               chain outputs, same order
-=================  =====  =========  ===========================================
+=================  ===  ===========  =================================================
+
+The width of a bus is given in brackets.
 
 ``upd_valid``/``upd_ready`` and ``rec_valid``/``rec_ready`` follow the usual
 valid/ready rules. Once ``upd_valid`` is high, the update and ``upd_valid`` must
@@ -177,9 +179,10 @@ no re-center, the record of an update accepted in cycle ``n`` is offered no late
 than cycle ``n+9`` (the design gives ``n+6``). Records leave in the order in which
 the updates were accepted, one record for each update.
 
-A re-center holds ``upd_ready`` low. With ``upd_valid`` held high, the accept
-after a re-centering update comes at most 8 cycles later than it would have with
-no re-center.
+A re-center holds ``upd_ready`` low. The update accepted right after a
+re-centering update is already taken when the re-center is found, and is replayed
+inside the block. With ``upd_valid`` and ``rec_ready`` held high, the accept after
+that one comes at most 8 cycles later than it would have with no re-center.
 
 ``upd_ready`` is high only when the record FIFO can take the records of every
 update in flight and one more, so ``rec_ready`` low for long enough stops
@@ -196,30 +199,79 @@ transfer once ``reg_ack`` is low. A transfer takes about eight ``reg_clk``
 cycles.
 
 Addresses count 32-bit words. Reads of an unused address return 0, and writes to
-it or to a read-only register are acknowledged and have no effect.
+it or to a read-only register are acknowledged and have no effect. Bits that the
+table does not name read 0, except in the configuration words, which store all
+32 bits. Every write to ``CONTROL`` loads ``HOLD`` from bit 0. After a write,
+``reg_rdata`` holds the value of the last read, and it is undefined until the
+first read after a register port reset.
 
-===============  =================  ======  ===========================================
-Address          Name               Access  Content
-===============  =================  ======  ===========================================
-0x0000           ``INFO``           RO      7:0 ``W``, 15:8 series count minus 1 (127)
-0x0001           ``CONTROL``        RW      0 ``HOLD`` (ingress held while 1), 1
-                                            ``CLEAR`` (write 1 to zero every counter,
-                                            reads 0); reset 0
-0x0010           ``ACCEPTED``       RO      updates accepted
-0x0011           ``RECORDS``        RO      records taken at the record port
-0x0012           ``RECENTERS``      RO      re-centers
-0x0013           ``EVICTIONS``      RO      levels moved from window to pool
-0x0014           ``RECALLS``        RO      levels moved from pool to window
-0x0015           ``DROP_UNMATCHED`` RO      modifies and deletes that matched no level
-0x0016           ``DROP_FAR``       RO      adds dropped beyond the pool
-0x0017           ``DROP_MALFORMED`` RO      malformed updates
-0x0018           ``DROP_DISPLACED`` RO      pool levels replaced by a nearer add
-0x0019           ``DROP_EVICTED``   RO      levels lost at a re-center
-0x001A           ``UNDERFLOWS``     RO      modifies that took a size below zero
-0x1000 + 2s      ``CONFIG0[s]``     RW      4:0 ``HEADROOM`` of series ``s``,
-                                            31:5 stored only; reset 8
-0x1001 + 2s      ``CONFIG1[s]``     RW      stored only; reset 0
-===============  =================  ======  ===========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``INFO``
+     - RO
+     - 7:0 ``W``, 15:8 series count minus 1 (127)
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0 ``HOLD`` (ingress held while 1), 1 ``CLEAR`` (write 1 to zero every counter, reads 0), reset 0
+   * - 0x0010
+     - ``ACCEPTED``
+     - RO
+     - updates accepted
+   * - 0x0011
+     - ``RECORDS``
+     - RO
+     - records taken at the record port
+   * - 0x0012
+     - ``RECENTERS``
+     - RO
+     - re-centers
+   * - 0x0013
+     - ``EVICTIONS``
+     - RO
+     - levels moved from window to pool
+   * - 0x0014
+     - ``RECALLS``
+     - RO
+     - levels moved from pool to window
+   * - 0x0015
+     - ``DROP_UNMATCHED``
+     - RO
+     - modifies and deletes that matched no level
+   * - 0x0016
+     - ``DROP_FAR``
+     - RO
+     - adds dropped beyond the pool
+   * - 0x0017
+     - ``DROP_MALFORMED``
+     - RO
+     - malformed updates
+   * - 0x0018
+     - ``DROP_DISPLACED``
+     - RO
+     - pool levels replaced by a nearer add
+   * - 0x0019
+     - ``DROP_EVICTED``
+     - RO
+     - levels lost at a re-center
+   * - 0x001A
+     - ``UNDERFLOWS``
+     - RO
+     - modifies that took a size below zero
+   * - 0x1000 + 2s
+     - ``CONFIG0[s]``
+     - RW
+     - 4:0 ``HEADROOM`` of series ``s``, 31:5 stored only, reset 8
+   * - 0x1001 + 2s
+     - ``CONFIG1[s]``
+     - RW
+     - stored only, reset 0
 
 Counters are 32 bits wide and wrap. Core reset and ``CLEAR`` zero them. The
 configuration rows of both sides of a series are shared.
@@ -256,8 +308,10 @@ the port shuts is lost with the logic. Both resets must be held low for at least
 80 ns (eight ``reg_clk`` cycles, 64 ``clk`` cycles).
 
 Core reset alone (``rst_n``)
-  From the second ``clk`` edge after ``rst_n`` falls, ``upd_ready`` and
-  ``rec_valid`` are low. One cycle later the pipeline, the record FIFO, the pool
+  From the second ``clk`` edge after ``rst_n`` falls (the third, if ``rst_n``
+  falls within the set-up window of the first), ``upd_ready`` and
+  ``rec_valid`` are low, so a transfer can complete at that edge but at none
+  after it. One cycle later the pipeline, the record FIFO, the pool
   maps and the counters are cleared, and updates in flight and records not yet
   taken are lost. After ``rst_n`` rises the block clears the series state and
   writes every configuration row to its reset value, one row a cycle for 256
@@ -267,8 +321,12 @@ Core reset alone (``rst_n``)
   start, so a write is repeated and a read returns the value after the reset.
 
 Register port reset alone (``reg_rst_n``)
-  From the second ``reg_clk`` edge after ``reg_rst_n`` falls, ``reg_ack`` is low,
-  and the request to the core is withdrawn one cycle later. An access that the
+  From the second ``reg_clk`` edge after ``reg_rst_n`` falls, ``reg_ack`` is low
+  (a transfer can complete at that edge but at none after it), and the request to
+  the core is withdrawn one cycle later. A request that the port has taken is held
+  for at least one ``reg_clk`` cycle, so in practice the core always sees it, and
+  a host that keeps ``reg_req`` high through the reset gets the access served
+  twice. An access that the
   core has begun is finished, so a write takes effect whole or not at all and
   never reaches another row. A new request is taken only after the core has
   finished the old one. Updates and records are not affected.
@@ -284,8 +342,13 @@ Phase                   ``rst_n`` alone                 ``reg_rst_n`` alone
 ``reg_req`` high, not   The request waits for the       The request is withdrawn. A
 yet seen by the core    sweep, then is served.          ``reg_req`` still high after
                                                         the reset is a new request.
-Core serving            Served again after the sweep.   Finished by the core, no
-                                                        acknowledge.
+Core serving            Served again after the sweep,   Finished by the core, no
+                        unless the acknowledge was      acknowledge.
+                        already on its way. Then
+                        ``reg_ack`` rises with the
+                        value from before the reset,
+                        and the sweep overwrites a
+                        configuration write.
 ``reg_ack`` high        ``reg_ack`` stays high until    ``reg_ack`` falls. The data
                         ``reg_req`` falls.              was delivered.
 ``reg_req`` low,        ``reg_ack`` falls as usual.     ``reg_ack`` falls.

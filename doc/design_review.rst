@@ -1,0 +1,218 @@
+Asana-BOOK design review
+========================
+
+The plan was reviewed before design work by reviewers who were given only the
+requirements and the plan. The review worked concrete cases through the plan and
+recomputed its budgets, and each finding below comes with the case that fails.
+Findings R1 to R15 come from that review. S1 to S4 come from the same kind of
+review of the corrected plan, and two of them (S2 and S4) replaced parts of the
+fixes of R11 and R2. The fixes are now part of the design specification and the
+interface specification.
+
+No test or run has been made yet, so all coverage in the last column is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An empty side never gets an anchor. After the sweep every anchor is 0, so
+       the first ask add at tick 5,000 lies beyond the far end and goes to the
+       pool, and a side whose window is empty can never re-center.
+     - serious
+     - An add to an empty window re-centers on its own price (a start). The pool
+       is empty whenever the window is empty, so no other price can be better.
+     - bench run recenter (first adds of both sides from reset, a side cleared
+       and refilled below its old window), Murphi pipeline model invariants,
+       planned
+   * - R2
+     - Region clock gates block reset, synchronizers and the FIFO drain. With the
+       feed idle the gates are shut during ``rst_n``, so the free map, FIFO
+       pointers and counters keep old values. A gated register-port synchronizer
+       never sees ``reg_req``, and a full FIFO whose gate has closed cannot be
+       popped.
+     - serious
+     - The synchronized reset is ORed into the gate enables of registers that
+       have a reset value (see S4 for the sweep). FIFO occupancy opens the FIFO
+       gate. Synchronizers, slot and sweep counters, the ingress register and
+       the lookahead valid bits stay on the ungated root.
+     - bench runs reset_core (reset after a burst with the feed idle), registers
+       (access after a long idle) and backpressure (FIFO full, idle, then
+       ``rec_ready``), project four-state simulation, planned
+   * - R3
+     - Forwarding at S3 comes too late for S2 and the re-center sequencer.
+       Update n-1 changes level 128 from size 10 to 15, and n, two cycles later
+       on the same series and side, re-centers from registers read before the
+       write-back and writes 10 back. Two adds at 95 in the pool take two slots.
+     - serious
+     - The forwarding select sits at the inputs of the S2 registers (bank row,
+       series state, pool entries, free-map view), so every later reader sees
+       corrected data.
+     - bench run forward (each pair of normal, pool and re-centering updates
+       two cycles apart), Murphi pipeline model, planned
+   * - R4
+     - A full pool keeps the farthest levels. Bids: window holds 128, pool holds
+       60, 55, 50, 45, and an add at 96 is dropped. Deleting 128 then re-centers
+       on 60 and publishes it as best while 96 is live.
+     - serious
+     - The pool keeps the four nearest levels beyond the far end. A nearer add
+       or eviction displaces the farthest, which is dropped and counted
+       (``DROP_DISPLACED``, ``DROP_EVICTED``).
+     - bench run pool, planned
+   * - R5
+     - An unmatched modify or an underflow creates a false level. A modify of
+       -20 on an unoccupied slot wraps to 16,777,196, sets the occupancy bit and
+       is published. A count of 255 plus 1 wraps to 0.
+     - serious
+     - A modify or delete of a free level is dropped and counted, an add to a
+       free level starts from zero, size and count saturate, and a size taken
+       to zero or below removes the level (below zero is counted in
+       ``UNDERFLOWS``).
+     - bench run unmatched, planned
+   * - R6
+     - The publisher never shows pool levels. Bids 128 and 120 in the window and
+       95 and 90 in the pool give a record with two levels and two empty ones.
+     - serious
+     - Positions after the last window level are filled from the pool in price
+       order. Pool levels always lie beyond the far end, so the two never
+       interleave.
+     - bench runs pool and recenter (a record right after a large re-center),
+       planned
+   * - R7
+     - Clock insertion from a south-edge clock port exceeds 350 ps. The farthest
+       macro clock pin is 380 um from the south corridor, about 352 ps at SS
+       with one gate level (369 ps with the late derate).
+     - serious
+     - ``clk`` enters at the middle of the west edge (about 330 um, 290 ps).
+       Macro clock pins sit behind at most one gate level, and macro hold is met
+       by delay cells with no clock offset.
+     - project clock-tree skew and insertion check, first clock tree (not yet
+       run), project floorplan check for the ``clk`` pin position, planned
+   * - R8
+     - The latency figure could not pass as defined. A replayed update behind a
+       re-center gives its record 12 cycles after accept, and backpressure has
+       no bound.
+     - serious
+     - ``latency_cycles`` covers only updates that met no re-center, replay or
+       backpressure. The latency behind a re-center is reported separately and
+       has no limit.
+     - every bench run prints ``latency_cycles`` under this definition, planned
+   * - R9
+     - A configuration word write needs two macro accesses. The 128x64 macro has
+       no write mask, so a 32-bit write would overwrite the other word of the
+       row.
+     - minor
+     - The row is read on one even slot and the merged row written on the next.
+       Updates read configuration on odd slots.
+     - bench run registers (alternating word writes on one series while its
+       updates read the row), planned
+   * - R10
+     - ``reg_rdata`` is launched by ``clk``. Driven from the core's read-data
+       register, its 4.5 ns budget on ``reg_clk`` would be held against a path
+       from another clock.
+     - minor
+     - Read data is captured into ``reg_clk`` flops on the synchronized
+       acknowledge, and ``reg_rdata`` and ``reg_ack`` come only from ``reg_clk``
+       flops.
+     - sign-off crossings check and ``func`` timing of the ``reg_*`` ports,
+       planned
+   * - R11
+     - Transfers complete in the first cycles of a reset, because the reset
+       synchronizer delays the reset by two or three cycles.
+     - minor
+     - The first fix (gating the ports with the raw reset input) was replaced
+       by the fix of S2. The port now closes one cycle before the logic resets,
+       and a transfer that completes before it closes is lost with the logic,
+       as the interface specification states.
+     - bench runs reset_core and reset_reg (a transfer offered in every cycle
+       around each reset), planned
+   * - R12
+     - Sign-off utilization will not read 52%, because it counts placed cells,
+       taps and repair (about 55%).
+     - minor
+     - 52% is the starting figure at the floorplan, from the synthesized
+       netlist and the macros.
+     - project floorplan check, which computes it that way, planned
+   * - R13
+     - Abutted mirrored macros cannot both have their pins on the M4 grid. Pin
+       centres sit at 0.060 + 0.048k um and tracks at 0.012 + 0.048n um, so an
+       unmirrored and a mirrored 64x256 abutted at 46.8 um are half a track
+       apart.
+     - minor
+     - Each origin is placed on its own track phase, with a 0.024 um step
+       between an abutted mirrored pair.
+     - project floorplan check (every macro pin on an M4 track), planned
+   * - R14
+     - The sizing parameter can only lower the cell count. At 32 levels, the top
+       of its range, the estimate is about 48,000 cells with macro hold delay
+       cells and about 40,500 without.
+     - minor
+     - Macro hold is met with delay cells, the count is re-estimated from the
+       first synthesis, and below 32 levels each bank keeps its four macros with
+       fewer levels per row.
+     - first full-size synthesis and placement count, sign-off size check,
+       planned
+   * - R15
+     - The kit's memory models are unusable. The 64x256 and 128x64 views have
+       only an empty stub, and the 256x64 model ORs writes, so a cleared
+       occupancy bit or pool entry reads back set.
+     - minor
+     - The project has its own model of each macro, named in the sign-off
+       configuration.
+     - bench runs pool and unmatched (levels and pool entries cleared and added
+       again), sign-off gate-level simulation, planned
+   * - S1
+     - The anchor can fall below zero. Ask side, headroom 8: a first add at tick
+       5 gives anchor -3, stored as 16,777,213. An add at 40 then lies below the
+       anchor, re-centers as an advance and evicts 5, so the best ask is lost.
+       A bid near 2\ :sup:`24` - 1 overflows the top the same way.
+     - serious
+     - Each new anchor is clamped to 0 .. 2\ :sup:`24` - ``W``, and headroom is
+       limited to ``W`` - 1.
+     - bench run recenter (adds at 5 and 40 on an empty ask side, prices near 0
+       and near 2\ :sup:`24` - 1), planned
+   * - S2
+     - Raw reset gating reaches running neighbours. With the ports gated by the
+       raw reset input, ``rst_n`` falling at any point of a cycle changes
+       ``upd_ready`` and ``rec_valid`` at the parser and the trigger block, which
+       are not in reset. They can sample a changing signal or count a transfer
+       that the block does not, and the port path needs an asynchronous timing
+       exception.
+     - serious
+     - The ports are closed by the second stage of the domain's own reset
+       synchronizer and the logic is reset one cycle later by a third flop. A raw
+       reset input reaches nothing but its synchronizer, so no port has an
+       asynchronous path or an exception.
+     - bench runs reset_core, reset_reg and reset_both (no transfer from the
+       second edge after a reset falls), sign-off crossings and constrained
+       checks, planned
+   * - S3
+     - A reset of one domain changes data that the other reads. A register port
+       reset between the read and the write slot of a configuration word write
+       clears the held address and data, and the core writes the merged row into
+       series 0. A core reset that clears the read-data register while the
+       acknowledge is crossing returns a wrong value with a valid ``reg_ack``.
+     - serious
+     - The held address, write flag and data and the core's read-data register
+       have no reset, keep the reset out of their gate enables, and load only on
+       their own condition. A new request is taken only after the core has
+       finished the old one.
+     - bench runs reset_reg and reset_core (each reset at each phase of reads
+       and writes), planned
+   * - S4
+     - The sweep forces enable gates open. With the sweep ORed into every gate
+       enable, the fine gates of ``CONTROL`` and the counters stay open for 256
+       cycles after reset, and those registers load whatever their data inputs
+       show. A register write waiting during the sweep can set ``HOLD``, and
+       counters can read non-zero after reset.
+     - serious
+     - Only the synchronized reset is ORed into register-enable gates. The sweep
+       opens only the gates of the series-state path and the configuration write
+       path.
+     - bench run reset_core (register write during the sweep, counters read zero
+       after reset), sign-off mutants, planned
