@@ -184,8 +184,8 @@ re-centering update is already taken when the re-center is found, and is replaye
 inside the block. With ``upd_valid`` and ``rec_ready`` held high, the accept after
 that one comes at most 8 cycles later than it would have with no re-center.
 
-``upd_ready`` is high only when the record FIFO can take the records of every
-update in flight and one more, so ``rec_ready`` low for long enough stops
+``upd_ready`` is high only when the four-entry record FIFO can take the records
+of every update in flight and one more, so ``rec_ready`` low for long enough stops
 ingress and never loses a record.
 
 Register port
@@ -219,7 +219,7 @@ first read after a register port reset.
    * - 0x0001
      - ``CONTROL``
      - RW
-     - 0 ``HOLD`` (ingress held while 1), 1 ``CLEAR`` (write 1 to zero every counter, reads 0), reset 0
+     - 0 ``HOLD`` (ingress held while 1), 1 ``CLEAR`` (write 1 to zero every counter, reads 0), cleared by core reset
    * - 0x0010
      - ``ACCEPTED``
      - RO

@@ -1,0 +1,107 @@
+# Asana-BOOK build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+DESIGN := asana_book
+FLOW_HOME ?= /opt/orfs/flow
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(CURDIR)/build/platform/asap7
+STAMPS := build/stamps
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CORES := 4
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so the stages
+# behind it rerun on a change of content and never on a touched date.
+# $(call stamp,STAMP,FILES,SETTINGS,VERSION COMMANDS)
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(subst ','\'',$(3))' $(4); } > $(1).new && \
+    if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: FORCE
+FORCE:
+
+# Restricted platform
+$(STAMPS)/platform.sha: FORCE
+	@$(call stamp,$@,scripts/setup_platform.tcl $$(find $(KIT_PLATFORM) \( -type f -o -type l \) | LC_ALL=C sort),$(KIT_PLATFORM))
+
+build/platform/asap7.manifest: $(STAMPS)/platform.sha
+	tclsh scripts/setup_platform.tcl
+
+.PHONY: platform
+platform: build/platform/asap7.manifest
+
+# Synthesis
+RTL_FILES = $(addprefix $(CURDIR)/,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' rtl/files.f 2>/dev/null))
+SYNTH_WORK := $(CURDIR)/build/synth/orfs
+SYNTH_RESULTS := $(SYNTH_WORK)/results/asap7/$(DESIGN)/base
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4
+# joins it because it has no scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_SETTINGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SYNTH_WORK) \
+    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
+
+$(STAMPS)/synth.sha: FORCE
+	@$(call stamp,$@,rtl/files.f $(RTL_FILES) flow/config.mk build/platform/asap7.manifest,$(ORFS_SETTINGS),&& yosys -V && openroad -version)
+
+build/synth/$(DESIGN).v: $(STAMPS)/synth.sha build/platform/asap7.manifest
+	rm -rf $(SYNTH_WORK)
+	mkdir -p build/synth
+	$(MAKE) -C $(FLOW_HOME) $(ORFS_SETTINGS) synth > build/synth/synth.log 2>&1 || { tail -40 build/synth/synth.log; exit 1; }
+	cp $(SYNTH_RESULTS)/1_synth.odb build/synth/$(DESIGN).odb
+	cp $(SYNTH_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt build/synth/$(DESIGN).stat
+	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
+	grep -E "cells$$|Chip area" build/synth/$(DESIGN).stat
+
+build/synth/$(DESIGN).odb: build/synth/$(DESIGN).v ;
+
+.PHONY: synth
+synth: build/synth/$(DESIGN).v
+
+# Layout stages
+-include flow/stages.mk
+
+# Withdrawn memory shape
+WITHDRAWN_CHECKED += build/synth/$(DESIGN).v build/synth/$(DESIGN).odb
+
+.PHONY: check-withdrawn check-withdrawn-selftest
+check-withdrawn: $(WITHDRAWN_CHECKED) build/platform/asap7.manifest
+	tclsh scripts/check_withdrawn.tcl $(WITHDRAWN_CHECKED)
+
+# The check must fail on a netlist that instantiates the withdrawn macro and on a missing file.
+check-withdrawn-selftest: build/platform/asap7.manifest
+	@mkdir -p build/checks
+	@if tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_macro.v > build/checks/withdrawn_selftest.log 2>&1; then \
+	    cat build/checks/withdrawn_selftest.log; echo "check_withdrawn passed a netlist with the withdrawn macro"; exit 1; fi
+	@grep -q "instances of fakeram7_256x256" build/checks/withdrawn_selftest.log || { cat build/checks/withdrawn_selftest.log; exit 1; }
+	@if tclsh scripts/check_withdrawn.tcl build/no_such_netlist.v >> build/checks/withdrawn_selftest.log 2>&1; then \
+	    cat build/checks/withdrawn_selftest.log; echo "check_withdrawn passed a missing file"; exit 1; fi
+	@cat build/checks/withdrawn_selftest.log
+	@echo "check_withdrawn fails as it should"
+
+# Sign-off
+.PHONY: bench early signoff
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only design,bench --out build/signoff/bench
+
+EARLY_DATABASE ?= build/synth/$(DESIGN).v
+early: $(EARLY_DATABASE)
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --early $(EARLY_DATABASE)
+
+signoff: $(SIGNOFF_INPUTS) check-withdrawn
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES)
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# Landing checks
+CI_CHECKS ?= lock,design,bench
+CI_TARGETS += check-withdrawn-selftest check-withdrawn early
+
+.PHONY: ci
+ci: $(CI_TARGETS)
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only $(CI_CHECKS) --out build/signoff/ci

@@ -1,0 +1,79 @@
+# Asana-BOOK sign-off, flat block on the restricted ASAP7 platform
+
+include = "signoff/asana_book.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/asana_book.v"
+odb = "build/asana_book/final.odb"
+gds = "build/asana_book/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/asana_book_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/asana_book_shift.sdc"]
+
+# Memories, with our own models in place of the kit's
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "register request level, held until the core acknowledges, into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.core_ack"]
+reason = "core acknowledge level, held until the request falls, into the register port's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "loaded once when a request is taken and stable until the core has acknowledged it; the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata"]
+reason = "stable while the core acknowledge is high; captured into reg_rdata only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken into its own domain by a three-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets high for the whole shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched in placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Activity from the sustained workload run
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

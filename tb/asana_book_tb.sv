@@ -1,0 +1,2091 @@
+// Self-checking top-level testbench of asana_book
+
+`timescale 1ns / 1ps
+
+module asana_book_tb;
+  import book_model_pkg::*;
+
+  // Limits and timing
+  // Outputs are sampled just before each edge. A port goes low at the second edge
+  // after its reset input falls, so a transfer can still complete there and none
+  // may complete from the third sampled edge on.
+  localparam int CLOSE_EDGE = 3;
+  localparam int SWEEP_ROWS = 256;
+  localparam int SWEEP_LIMIT = SWEEP_ROWS + 48;
+  localparam int LATENCY_LIMIT = 9;
+  localparam int STALL_LIMIT = 8;
+  localparam int QUIET_EDGES = 16;
+  localparam int ACK_LIMIT = 120;
+  localparam int RELEASE_LIMIT = 30;
+  localparam int RECORD_LIMIT = 400;
+  localparam int HYPOTHESIS_LIMIT = 64;
+  localparam int ERROR_LIMIT = 20;
+  localparam real RESET_NS = 80.0;
+  localparam real REG_PERIOD_NS = 10.0;
+  localparam real REG_DRIVE_NS = 2.0;
+  localparam logic [31:0] INFO_VALUE = 32'h0000_7F20;
+  localparam logic [31:0] CONFIG0_RESET = 32'd8;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic upd_valid = 1'b0;
+  logic upd_ready;
+  logic [127:0] upd_data = '0;
+  logic rec_valid;
+  logic rec_ready = 1'b0;
+  logic [255:0] rec_data;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_ack;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  asana_book dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .upd_valid(upd_valid),
+    .upd_ready(upd_ready),
+    .upd_data (upd_data),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .rec_data (rec_data),
+    .reg_clk  (reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req  (reg_req),
+    .reg_ack  (reg_ack),
+    .reg_we   (reg_we),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // Run settings
+  real period_ns = 1.2412;
+  real drive_ns = 0.35;
+  string test_name = "workload";
+  int seed = 1;
+  longint unsigned rng = 64'h9E37_79B9_7F4A_7C15;
+  int errors = 0;
+  realtime watchdog_ns = 20000.0;
+
+  // Figures
+  int worst_latency = 0;
+  int latency_samples = 0;
+  int worst_stall = 0;
+  int stall_samples = 0;
+  int interval_checks = 0;
+  int accepted_total = 0;
+  int records_total = 0;
+  int branches = 0;
+
+  event core_sampled;
+  event reg_sampled;
+
+  // Random numbers
+  function automatic int unsigned random32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[63:32];
+  endfunction
+
+  function automatic int pick(int low, int high);
+    if (high <= low) return low;
+    return low + int'(longint'(random32()) % (longint'(high) - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return pick(0, 99) < percent;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT) $display("ERROR at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_ns = period_ns * 0.3;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Register clock, started at an odd offset to clk
+  initial begin
+    #3.37;
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = 1'b0;
+      #(REG_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Model state and configuration
+  // A headroom write may race an update of its series, and the update may use
+  // either value. The model then forks, and records and counter reads prune the
+  // forks that do not match.
+
+  book_model hypothesis[$];
+  counter_log port_counts = new();
+
+  logic [31:0] config_value[256];
+  logic [31:0] config_other[256];
+  bit config_open[256];
+  bit pending_write = 1'b0;
+  int pending_word = 0;
+  logic [31:0] pending_value = '0;
+
+  bit hold_value = 1'b0;
+  bit hold_on = 1'b0;
+  bit hold_possible = 1'b0;
+
+  function automatic realtime counter_lag();
+    return 40.0 * period_ns;
+  endfunction
+
+  function automatic void config_reset();
+    for (int w = 0; w < 256; w++) begin
+      config_value[w] = w[0] ? 32'd0 : CONFIG0_RESET;
+      config_open[w] = 1'b0;
+      config_other[w] = '0;
+    end
+  endfunction
+
+  function automatic void headroom_options(int series, ref int options[$]);
+    int word;
+    int value;
+    word = 2 * series;
+    options.delete();
+    options.push_back(int'(config_value[word][4:0]));
+    if (config_open[word]) begin
+      value = int'(config_other[word][4:0]);
+      if (value != options[0]) options.push_back(value);
+    end
+    if (pending_write && pending_word == word) begin
+      value = int'(pending_value[4:0]);
+      if (!(value inside {options})) options.push_back(value);
+    end
+  endfunction
+
+  function automatic int pending_records();
+    if (hypothesis.size() == 0) return 0;
+    return hypothesis[0].expected.size();
+  endfunction
+
+  // Accepted updates in this reset epoch
+
+  typedef struct {
+    longint accept_edge;
+    longint valid_low;
+    longint ready_low;
+    longint hold_last;
+    longint show_edge;
+    longint ready_low_at_show;
+    int row;
+    int kind;
+    bit seen;
+    bit recentered;
+  } accepted_t;
+
+  accepted_t accepted[$];
+  int record_head = 0;
+
+  // Back-to-back pairs on one row
+  int pair_seen[3][3];
+  int accepts_after_recenter = 0;
+
+  // Steady phase of the workload
+  bit steady = 1'b0;
+  longint steady_first = 0;
+  longint steady_last = 0;
+  int steady_count = 0;
+  int steady_recenters = 0;
+  int steady_valid_gaps = 0;
+  realtime steady_first_time = 0.0;
+  realtime steady_last_time = 0.0;
+
+  function automatic int pair_class(int kind, bit recenter);
+    if (recenter) return 2;
+    if (kind == CLASS_POOL) return 1;
+    if (kind == CLASS_WINDOW) return 0;
+    return -1;
+  endfunction
+
+  // Core clock domain: monitor
+
+  longint edge_count = 0;
+  int reset_edges = 0;
+  bit core_judged = 1'b0;
+  bit sweeping = 1'b0;
+  bit core_open = 1'b0;
+  longint rise_edge = 0;
+  int core_resets = 0;
+
+  logic s_upd_valid = 1'b0;
+  logic s_upd_ready = 1'b0;
+  logic [127:0] s_upd_data = '0;
+  logic s_rec_valid = 1'b0;
+  logic s_rec_ready = 1'b0;
+  logic [255:0] s_rec_data = '0;
+  logic p_upd_ready = 1'b0;
+  logic p_rec_valid = 1'b0;
+  logic p_take = 1'b0;
+  logic [255:0] p_rec_data = '0;
+
+  bit accept_fired = 1'b0;
+  bit showing = 1'b0;
+  longint last_valid_low = 0;
+  longint last_ready_low = 0;
+  longint last_hold = 0;
+  int record_wait = 0;
+
+  always @(posedge clk) begin
+    core_edge();
+    ->core_sampled;
+  end
+
+  function automatic void core_edge();
+    bit accept;
+    bit take;
+    edge_count++;
+    accept_fired = 1'b0;
+    s_upd_valid = upd_valid;
+    s_upd_ready = upd_ready;
+    s_upd_data = upd_data;
+    s_rec_valid = rec_valid;
+    s_rec_ready = rec_ready;
+    s_rec_data = rec_data;
+
+    // Reset tracking
+    if (!rst_n) begin
+      reset_edges++;
+      core_open = 1'b0;
+      sweeping = 1'b0;
+      if (reset_edges == CLOSE_EDGE) begin
+        reset_flush();
+        core_judged = 1'b1;
+      end
+    end else if (reset_edges != 0) begin
+      reset_edges = 0;
+      rise_edge = edge_count;
+      sweeping = 1'b1;
+    end
+
+    if (!s_upd_valid) last_valid_low = edge_count;
+    if (!s_rec_ready) last_ready_low = edge_count;
+    if (hold_possible) last_hold = edge_count;
+
+    if (!core_judged) begin
+      p_upd_ready = s_upd_ready;
+      p_rec_valid = s_rec_valid;
+      p_take = 1'b0;
+      p_rec_data = s_rec_data;
+      return;
+    end
+
+    // Closed port
+    if (reset_edges >= CLOSE_EDGE) begin
+      if (s_upd_ready) fail("upd_ready high while the core reset closes the port");
+      if (s_rec_valid) fail("rec_valid high while the core reset closes the port");
+    end
+    if (sweeping) begin
+      if (s_upd_ready) begin
+        if (edge_count - rise_edge < SWEEP_ROWS)
+          fail($sformatf("upd_ready rose %0d cycles after reset, before a 256-row sweep could end", edge_count - rise_edge));
+        sweeping = 1'b0;
+        core_open = 1'b1;
+        open_time = $realtime;
+      end else if (edge_count - rise_edge > SWEEP_LIMIT && !hold_possible) begin
+        fail("upd_ready did not rise after the sweep");
+        sweeping = 1'b0;
+        core_open = 1'b1;
+      end
+    end
+
+    // Handshake rules
+    if (s_upd_ready && p_upd_ready) fail("upd_ready high in two consecutive cycles");
+    if (p_rec_valid && !p_take && rst_n && reset_edges == 0) begin
+      if (!s_rec_valid) fail("rec_valid fell before the record was taken");
+      else if (s_rec_data != p_rec_data) fail("rec_data changed while the record waited");
+    end
+
+    take = s_rec_valid && s_rec_ready;
+    accept = s_upd_valid && s_upd_ready;
+
+    // Records
+    if (s_rec_valid && reset_edges < CLOSE_EDGE) begin
+      if (pending_records() == 0) fail($sformatf("record with no update outstanding: %s", record_text(s_rec_data)));
+      else if (!showing) begin
+        showing = 1'b1;
+        accepted[record_head].show_edge = edge_count;
+        accepted[record_head].ready_low_at_show = last_ready_low;
+      end
+    end
+    if (take && pending_records() != 0) on_record(s_rec_data);
+    if (take) port_counts.add(CNT_RECORDS, $realtime, 1);
+
+    // Updates
+    if (accept) begin
+      if (hold_on) fail("update accepted while HOLD is set");
+      on_accept(s_upd_data);
+      accept_fired = 1'b1;
+    end
+
+    // Lost record watch
+    if (pending_records() == 0 || take || !s_rec_ready) record_wait = 0;
+    else record_wait++;
+    if (record_wait > RECORD_LIMIT) begin
+      fail($sformatf("no record for %0d cycles with %0d outstanding", RECORD_LIMIT, pending_records()));
+      record_wait = 0;
+    end
+
+    p_upd_ready = s_upd_ready;
+    p_rec_valid = s_rec_valid;
+    p_take = take;
+    p_rec_data = s_rec_data;
+  endfunction
+
+  function automatic void on_accept(logic [127:0] word);
+    int options[$];
+    book_model grown[$];
+    book_model twin;
+    book_model base;
+    accepted_t entry;
+    int row;
+    bit fresh;
+    realtime now;
+
+    now = $realtime;
+    row = 2 * int'(word[6:0]) + int'(word[7]);
+    headroom_options(int'(word[6:0]), options);
+    entry.kind = hypothesis[0].classify(word);
+    foreach (hypothesis[i]) begin
+      base = hypothesis[i];
+      for (int k = 1; k < options.size(); k++) begin
+        twin = base.copy();
+        void'(twin.apply(word, options[k], now));
+        foreach (twin.errors[e]) fail($sformatf("model invariant: %s", twin.errors[e]));
+        twin.errors.delete();
+        grown.push_back(twin);
+      end
+      void'(base.apply(word, options[0], now));
+      foreach (base.errors[e]) fail($sformatf("model invariant: %s", base.errors[e]));
+      base.errors.delete();
+    end
+    foreach (grown[g]) begin
+      fresh = 1'b1;
+      foreach (hypothesis[i]) if (fresh && hypothesis[i].same_book(grown[g])) fresh = 1'b0;
+      if (fresh) begin
+        hypothesis.push_back(grown[g]);
+        branches++;
+      end
+    end
+    if (hypothesis.size() > HYPOTHESIS_LIMIT) begin
+      fail("too many open headroom hypotheses");
+      while (hypothesis.size() > 1) void'(hypothesis.pop_back());
+    end
+    port_counts.add(CNT_ACCEPTED, now, 1);
+    accepted_total++;
+
+    entry.accept_edge = edge_count;
+    entry.valid_low = last_valid_low;
+    entry.ready_low = last_ready_low;
+    entry.hold_last = last_hold;
+    entry.show_edge = -1;
+    entry.ready_low_at_show = 0;
+    entry.row = row;
+    entry.seen = 1'b0;
+    entry.recentered = 1'b0;
+    accepted.push_back(entry);
+
+    if (steady) begin
+      if (steady_count == 0) begin
+        steady_first = edge_count;
+        steady_first_time = now;
+      end else if (last_valid_low >= steady_last) steady_valid_gaps++;
+      steady_last = edge_count;
+      steady_last_time = now;
+      steady_count++;
+      if (hypothesis[0].last_recentered) steady_recenters++;
+    end
+  endfunction
+
+  function automatic void on_record(logic [255:0] data);
+    book_model kept[$];
+    logic [255:0] want;
+    want = hypothesis[0].expected[0];
+    foreach (hypothesis[i]) begin
+      if (hypothesis[i].expected[0] == data) kept.push_back(hypothesis[i]);
+      void'(hypothesis[i].expected.pop_front());
+    end
+    if (kept.size() == 0) begin
+      fail($sformatf("record mismatch\n  got  %s\n  want %s", record_text(data), record_text(want)));
+      while (hypothesis.size() > 1) void'(hypothesis.pop_back());
+    end else hypothesis = kept;
+    showing = 1'b0;
+    records_total++;
+    accepted[record_head].seen = 1'b1;
+    accepted[record_head].recentered = data[10];
+    record_head++;
+  endfunction
+
+  // Core reset takes effect
+  function automatic void reset_flush();
+    realtime now;
+    longint low;
+    longint high;
+    int c;
+    now = $realtime;
+    evaluate_timing();
+    if (txn_active && !txn_acked) begin
+      txn_core_reset = 1'b1;
+      txn_pre_value = '0;
+      txn_pre_other = '0;
+      txn_pre_low = 0;
+      txn_pre_high = -1;
+      if (!txn_we && txn_addr >= 16'h0010 && txn_addr <= 16'h001A) begin
+        c = int'(txn_addr) - 16'h0010;
+        txn_pre_low = 64'h7FFF_FFFF_FFFF_FFFF;
+        foreach (hypothesis[i]) begin
+          if (c < CNT_RECENTERS) port_counts.range(c, txn_t_req, now, counter_lag(), low, high);
+          else hypothesis[i].counts.range(c, txn_t_req, now, counter_lag(), low, high);
+          if (low < txn_pre_low) txn_pre_low = low;
+          if (high > txn_pre_high) txn_pre_high = high;
+        end
+      end
+      if (txn_addr >= 16'h1000 && txn_addr < 16'h1100) begin
+        txn_pre_value = config_value[txn_addr - 16'h1000];
+        txn_pre_other = config_open[txn_addr - 16'h1000] ? config_other[txn_addr - 16'h1000] :
+                        config_value[txn_addr - 16'h1000];
+      end
+      if (txn_addr == 16'h0001) txn_pre_value = {31'd0, hold_value};
+    end
+    accepted.delete();
+    record_head = 0;
+    showing = 1'b0;
+    record_wait = 0;
+    hypothesis.delete();
+    begin
+      book_model fresh;
+      fresh = new(now);
+      hypothesis.push_back(fresh);
+    end
+    port_counts.restart(now);
+    config_reset();
+    if (txn_we && txn_addr >= 16'h1000 && txn_addr < 16'h1100 &&
+        ((txn_active && !txn_acked) || now - abandon_time < 400.0)) begin
+      config_other[txn_addr - 16'h1000] = txn_wdata;
+      config_open[txn_addr - 16'h1000] = 1'b1;
+    end
+    pending_write = 1'b0;
+    hold_value = 1'b0;
+    hold_on = 1'b0;
+    hold_possible = 1'b0;
+    core_resets++;
+  endfunction
+
+  // Throughput, stall and latency
+  function automatic void evaluate_timing();
+    longint gap;
+    longint stall;
+    longint latency;
+    int n;
+    n = accepted.size();
+    for (int k = 0; k < n; k++) begin
+      if (!accepted[k].seen) continue;
+
+      if (k >= 2 && accepted[k - 1].seen && accepted[k - 2].seen && !accepted[k - 1].recentered &&
+          !accepted[k - 2].recentered && accepted[k].valid_low < accepted[k - 1].accept_edge &&
+          accepted[k].ready_low < accepted[k - 1].accept_edge - QUIET_EDGES &&
+          accepted[k].hold_last < accepted[k - 1].accept_edge - 4) begin
+        gap = accepted[k].accept_edge - accepted[k - 1].accept_edge;
+        interval_checks++;
+        if (gap != 2)
+          fail($sformatf("accept interval %0d cycles with upd_valid held and no re-center (update %0d)", gap, k));
+      end
+
+      if (accepted[k].recentered && k >= 1 && k + 2 < n && accepted[k - 1].seen && accepted[k + 1].seen &&
+          accepted[k + 2].seen && !accepted[k - 1].recentered && !accepted[k + 1].recentered &&
+          accepted[k + 1].valid_low < accepted[k].accept_edge &&
+          accepted[k + 2].valid_low < accepted[k + 1].accept_edge &&
+          accepted[k + 2].ready_low < accepted[k].accept_edge - QUIET_EDGES &&
+          accepted[k + 2].hold_last < accepted[k].accept_edge - 4) begin
+        stall = accepted[k + 2].accept_edge - accepted[k].accept_edge - 4;
+        stall_samples++;
+        if (stall > worst_stall) worst_stall = int'(stall);
+        if (stall > STALL_LIMIT) fail($sformatf("re-center stall of %0d cycles", stall));
+      end
+
+      if (!accepted[k].recentered && (k == 0 || (accepted[k - 1].seen && !accepted[k - 1].recentered)) &&
+          accepted[k].show_edge >= 0 && accepted[k].ready_low_at_show < accepted[k].accept_edge - QUIET_EDGES) begin
+        latency = accepted[k].show_edge - accepted[k].accept_edge;
+        latency_samples++;
+        if (latency > worst_latency) worst_latency = int'(latency);
+        if (latency > LATENCY_LIMIT) fail($sformatf("record latency of %0d cycles", latency));
+      end
+    end
+
+    // Back-to-back pairs on one row
+    for (int k = 1; k < n; k++) begin
+      int first;
+      int second;
+      if (!accepted[k].seen || !accepted[k - 1].seen) continue;
+      if (accepted[k].accept_edge - accepted[k - 1].accept_edge != 2) continue;
+      if (accepted[k - 1].recentered) accepts_after_recenter++;
+      if (accepted[k].row != accepted[k - 1].row) continue;
+      first = pair_class(accepted[k - 1].kind, accepted[k - 1].recentered);
+      second = pair_class(accepted[k].kind, accepted[k].recentered);
+      if (first >= 0 && second >= 0) pair_seen[first][second]++;
+    end
+  endfunction
+
+  // Core clock domain: drivers
+
+  logic [127:0] update_queue[$];
+  int gap_low = 0;
+  int gap_high = 0;
+  int gap_left = 0;
+  int generate_left = 0;
+  int ready_mode = 0;
+  int ready_percent = 100;
+
+  always begin
+    @(core_sampled);
+    #(drive_ns);
+    core_drive();
+  end
+
+  function automatic void core_drive();
+    if (accept_fired) upd_valid = 1'b0;
+    if (!upd_valid) begin
+      if (gap_left > 0) gap_left--;
+      else if (update_queue.size() != 0) begin
+        upd_data = update_queue.pop_front();
+        upd_valid = 1'b1;
+        gap_left = pick(gap_low, gap_high);
+      end else if (generate_left > 0 && hypothesis.size() != 0) begin
+        upd_data = next_update();
+        upd_valid = 1'b1;
+        generate_left--;
+        gap_left = pick(gap_low, gap_high);
+      end
+    end
+    case (ready_mode)
+      0: rec_ready = 1'b1;
+      1: rec_ready = chance(ready_percent);
+      default: rec_ready = 1'b0;
+    endcase
+  endfunction
+
+  // Update stimulus
+
+  localparam int KIND_ADD_IN = 0;
+  localparam int KIND_MODIFY_IN = 1;
+  localparam int KIND_DELETE_IN = 2;
+  localparam int KIND_ADD_POOL = 3;
+  localparam int KIND_MODIFY_POOL = 4;
+  localparam int KIND_DELETE_POOL = 5;
+  localparam int KIND_ADD_BEST = 6;
+  localparam int KIND_UNMATCHED = 7;
+  localparam int KIND_MALFORMED = 8;
+  localparam int KINDS = 9;
+
+  int weight[KINDS] = '{default: 0};
+  int stimulus_rows[$];
+  bit stimulus_safe = 1'b0;
+  int size_high = 1000;
+  int spread = 40;
+  int base_low = 1000;
+  int base_high = 60000;
+  int burst_length = 0;
+  int burst_left = 0;
+  int burst_row = 0;
+  int burst_reuse = 40;
+  int last_price = -1;
+  int sequence_number = 0;
+
+  function automatic logic [45:0] reserved_bits();
+    logic [45:0] bits;
+    bits = {random32(), random32()};
+    return bits;
+  endfunction
+
+  function automatic logic [127:0] update(int series, int side, int op, int price, int size_delta, int count_delta);
+    sequence_number++;
+    return make_update(series, side, op, price, size_delta, count_delta, sequence_number, reserved_bits());
+  endfunction
+
+  function automatic void send(int series, int side, int op, int price, int size_delta, int count_delta);
+    update_queue.push_back(update(series, side, op, price, size_delta, count_delta));
+  endfunction
+
+  function automatic int weighted_kind();
+    int total;
+    int roll;
+    total = 0;
+    for (int k = 0; k < KINDS; k++) total += weight[k];
+    roll = pick(0, total - 1);
+    for (int k = 0; k < KINDS; k++) begin
+      if (roll < weight[k]) return k;
+      roll -= weight[k];
+    end
+    return KIND_ADD_IN;
+  endfunction
+
+  function automatic int clip_price(longint price);
+    if (price < 0) return 0;
+    if (price > PRICE_MAX) return PRICE_MAX;
+    return int'(price);
+  endfunction
+
+  function automatic logic [127:0] next_update();
+    int row;
+    if (burst_length > 0) begin
+      if (burst_left == 0) begin
+        burst_row = stimulus_rows[pick(0, stimulus_rows.size() - 1)];
+        burst_left = pick(2, burst_length);
+        last_price = -1;
+      end
+      burst_left--;
+      row = burst_row;
+    end else begin
+      row = stimulus_rows[pick(0, stimulus_rows.size() - 1)];
+    end
+    return shaped_update(row, weighted_kind());
+  endfunction
+
+  function automatic logic [127:0] shaped_update(int row, int kind);
+    book_model book;
+    int series;
+    int side;
+    int anchor;
+    int count;
+    int price;
+    int index;
+    int size;
+    int op;
+    int size_delta;
+    int count_delta;
+
+    book = hypothesis[0];
+    series = row >> 1;
+    side = row & 1;
+    anchor = book.anchor[row];
+    count = book.levels_in_window(row);
+    size_delta = pick(1, size_high);
+    count_delta = pick(-2, 4);
+
+    // Reuse of the last price makes same-level pairs
+    if (last_price >= 0 && burst_length > 0 && chance(burst_reuse) && kind != KIND_MALFORMED) begin
+      price = last_price;
+      op = pick(0, 2);
+      if (op == OP_MODIFY) size_delta = pick(-size_high / 4, size_high);
+      return update(series, side, op, price, size_delta, count_delta);
+    end
+
+    if (count == 0 && kind != KIND_MALFORMED && kind != KIND_UNMATCHED) begin
+      if (stimulus_safe) return update(series, side, 3, pick(0, PRICE_MAX), 0, 0);
+      price = pick(base_low, base_high);
+      last_price = price;
+      return update(series, side, OP_ADD, price, size_delta, count_delta);
+    end
+
+    if ((kind == KIND_MODIFY_POOL || kind == KIND_DELETE_POOL) && book.levels_in_pool(row) == 0) kind = KIND_ADD_POOL;
+
+    case (kind)
+      KIND_MODIFY_IN, KIND_DELETE_IN: begin
+        index = pick(0, count - 1);
+        price = book.window_price(row, index);
+        size = book.window_size(row, index);
+        if (kind == KIND_DELETE_IN && (!stimulus_safe || count > 1)) op = OP_DELETE;
+        else begin
+          op = OP_MODIFY;
+          if (stimulus_safe) size_delta = pick(-(size - 1), size_high / 4);
+          else size_delta = pick(-size - 3, size_high / 4);
+          count_delta = pick(-3, 3);
+        end
+      end
+
+      KIND_ADD_POOL: begin
+        op = OP_ADD;
+        if (side == 0) price = anchor - 1 - pick(0, spread);
+        else price = anchor + WINDOW + pick(0, spread);
+        if (price < 0 || price > PRICE_MAX) price = anchor + pick(0, WINDOW - 1);
+      end
+
+      KIND_MODIFY_POOL, KIND_DELETE_POOL: begin
+        index = pick(0, book.levels_in_pool(row) - 1);
+        price = book.pool_price(row, index);
+        op = kind == KIND_DELETE_POOL ? OP_DELETE : OP_MODIFY;
+        if (op == OP_MODIFY) size_delta = pick(-size_high / 4, size_high / 4);
+      end
+
+      KIND_ADD_BEST: begin
+        op = OP_ADD;
+        if (side == 0) price = anchor + WINDOW + pick(0, spread);
+        else price = anchor - 1 - pick(0, spread);
+        if (price < 0 || price > PRICE_MAX) price = anchor + pick(0, WINDOW - 1);
+      end
+
+      KIND_UNMATCHED: begin
+        op = pick(1, 2);
+        size_delta = pick(-size_high, size_high);
+        case (pick(0, 2))
+          0: price = anchor + pick(0, WINDOW - 1);
+          1: price = side == 0 ? anchor + WINDOW + pick(0, spread) : anchor - 1 - pick(0, spread);
+          default: price = side == 0 ? anchor - 1 - pick(0, spread) : anchor + WINDOW + pick(0, spread);
+        endcase
+        price = clip_price(price);
+      end
+
+      KIND_MALFORMED: begin
+        price = anchor + pick(-8, WINDOW + 8);
+        price = clip_price(price);
+        if (chance(50)) begin
+          op = 3;
+          size_delta = pick(-size_high, size_high);
+        end else begin
+          op = OP_ADD;
+          case (pick(0, 3))
+            0: size_delta = 0;
+            1: size_delta = -1;
+            2: size_delta = -(1 << 23);
+            default: size_delta = -pick(1, size_high);
+          endcase
+        end
+      end
+
+      default: begin
+        op = OP_ADD;
+        price = anchor + pick(0, WINDOW - 1);
+      end
+    endcase
+    last_price = price;
+    return update(series, side, op, price, size_delta, count_delta);
+  endfunction
+
+  function automatic void set_weights(int add_in, int modify_in, int delete_in, int add_pool, int modify_pool,
+                                      int delete_pool, int add_best, int unmatched, int malformed);
+    weight[KIND_ADD_IN] = add_in;
+    weight[KIND_MODIFY_IN] = modify_in;
+    weight[KIND_DELETE_IN] = delete_in;
+    weight[KIND_ADD_POOL] = add_pool;
+    weight[KIND_MODIFY_POOL] = modify_pool;
+    weight[KIND_DELETE_POOL] = delete_pool;
+    weight[KIND_ADD_BEST] = add_best;
+    weight[KIND_UNMATCHED] = unmatched;
+    weight[KIND_MALFORMED] = malformed;
+  endfunction
+
+  function automatic void use_series(int first, int last);
+    stimulus_rows.delete();
+    for (int s = first; s <= last; s++) begin
+      stimulus_rows.push_back(2 * s);
+      stimulus_rows.push_back(2 * s + 1);
+    end
+  endfunction
+
+  // Register clock domain: monitor
+
+  int reg_reset_edges = 0;
+  bit reg_judged = 1'b0;
+  realtime reg_reset_fall = -1.0;
+  realtime reg_edge_time = 0.0;
+  logic r_req = 1'b0;
+  logic r_ack = 1'b0;
+  logic [31:0] r_rdata = '0;
+  logic q_ack = 1'b0;
+  logic [31:0] q_rdata = '0;
+  int ack_wait = 0;
+  int release_wait = 0;
+
+  bit txn_active = 1'b0;
+  bit txn_we = 1'b0;
+  bit txn_acked = 1'b0;
+  logic [15:0] txn_addr = '0;
+  logic [31:0] txn_wdata = '0;
+  logic [31:0] txn_rdata = '0;
+  realtime txn_t_req = 0.0;
+  bit txn_core_reset = 1'b0;
+  logic [31:0] txn_pre_value = '0;
+  logic [31:0] txn_pre_other = '0;
+  longint txn_pre_low = 0;
+  longint txn_pre_high = 0;
+  int reads_checked = 0;
+
+  always @(posedge reg_clk) begin
+    reg_edge();
+    ->reg_sampled;
+  end
+
+  function automatic void reg_edge();
+    bit reset_near;
+    realtime previous_edge;
+    previous_edge = reg_edge_time;
+    reg_edge_time = $realtime;
+    r_req = reg_req;
+    r_ack = reg_ack;
+    r_rdata = reg_rdata;
+
+    if (!reg_rst_n) begin
+      reg_reset_edges++;
+      if (reg_reset_edges == CLOSE_EDGE) reg_judged = 1'b1;
+    end else reg_reset_edges = 0;
+    reset_near = !reg_rst_n || reg_reset_fall > previous_edge;
+
+    if (reg_judged) begin
+      if (reg_reset_edges >= CLOSE_EDGE && r_ack) fail("reg_ack high while the register reset closes the port");
+
+      if (r_ack && !q_ack) begin
+        if (!r_req) fail("reg_ack rose while reg_req was low");
+        else if (!txn_active || txn_acked) fail("reg_ack rose with no request outstanding");
+        else complete_transfer();
+      end
+      if (r_ack && q_ack && txn_active && !txn_we && r_rdata != q_rdata)
+        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", q_rdata, r_rdata));
+      if (!r_ack && q_ack && r_req && !reset_near) fail("reg_ack fell while reg_req was high");
+
+      if (txn_active && !txn_acked && r_req) ack_wait++;
+      else ack_wait = 0;
+      if (ack_wait == ACK_LIMIT) fail($sformatf("no reg_ack for %0d cycles (address %04h)", ACK_LIMIT, txn_addr));
+      if (r_ack && !r_req) release_wait++;
+      else release_wait = 0;
+      if (release_wait == RELEASE_LIMIT) fail("reg_ack stayed high after reg_req fell");
+    end
+    q_ack = r_ack;
+    q_rdata = r_rdata;
+  endfunction
+
+  bit verbose = 1'b0;
+
+  realtime ack_time = 0.0;
+  realtime open_time = 0.0;
+
+  function automatic void complete_transfer();
+    ack_time = $realtime;
+    if (verbose) $display("%0.3f reg %s %04h %08h", $realtime, txn_we ? "write" : "read", txn_addr,
+                          txn_we ? txn_wdata : r_rdata);
+    txn_acked = 1'b1;
+    if (!txn_we) begin
+      txn_rdata = r_rdata;
+      check_read(txn_addr, r_rdata);
+    end else apply_write();
+  endfunction
+
+  function automatic void check_read(logic [15:0] addr, logic [31:0] value);
+    realtime now;
+    longint low;
+    longint high;
+    book_model kept[$];
+    int c;
+    int w;
+    bit ok;
+    now = $realtime;
+    reads_checked++;
+    if (addr == 16'h0000) begin
+      if (value != INFO_VALUE) fail($sformatf("INFO read %08h, expected %08h", value, INFO_VALUE));
+    end else if (addr == 16'h0001) begin
+      ok = value == {31'd0, hold_value};
+      if (txn_core_reset && value == txn_pre_value) ok = 1'b1;
+      if (!ok) fail($sformatf("CONTROL read %08h, expected %08h", value, {31'd0, hold_value}));
+    end else if (addr >= 16'h0010 && addr <= 16'h001A) begin
+      c = int'(addr) - 16'h0010;
+      ok = 1'b0;
+      foreach (hypothesis[i]) begin
+        if (c < CNT_RECENTERS) port_counts.range(c, txn_t_req, now, counter_lag(), low, high);
+        else hypothesis[i].counts.range(c, txn_t_req, now, counter_lag(), low, high);
+        if (value >= low && value <= high) begin
+          ok = 1'b1;
+          kept.push_back(hypothesis[i]);
+        end
+      end
+      if (txn_core_reset && value >= txn_pre_low && value <= txn_pre_high) ok = 1'b1;
+      if (!ok) begin
+        if (c < CNT_RECENTERS) port_counts.range(c, txn_t_req, now, counter_lag(), low, high);
+        else hypothesis[0].counts.range(c, txn_t_req, now, counter_lag(), low, high);
+        fail($sformatf("counter %04h read %0d, expected %0d to %0d", addr, value, low, high));
+      end else if (kept.size() != 0 && c >= CNT_RECENTERS && !txn_core_reset) hypothesis = kept;
+    end else if (addr >= 16'h1000 && addr < 16'h1100) begin
+      w = int'(addr) - 16'h1000;
+      ok = value == config_value[w] || (config_open[w] && value == config_other[w]);
+      if (txn_core_reset && (value == txn_pre_value || value == txn_pre_other)) ok = 1'b1;
+      if (!ok)
+        fail($sformatf("CONFIG%0d[%0d] read %08h, expected %08h%s", w & 1, w >> 1, value, config_value[w],
+                       config_open[w] ? $sformatf(" or %08h", config_other[w]) : ""));
+      else if (!txn_core_reset) begin
+        config_value[w] = value;
+        config_open[w] = 1'b0;
+      end
+    end else begin
+      if (value != 0) fail($sformatf("unused address %04h read %08h", addr, value));
+    end
+  endfunction
+
+  function automatic void apply_write();
+    realtime now;
+    int w;
+    now = $realtime;
+    if (txn_addr == 16'h0001) begin
+      hold_value = txn_wdata[0];
+      if (txn_wdata[0]) hold_on = 1'b1;
+      else begin
+        hold_possible = 1'b0;
+        last_hold = edge_count + 4;
+      end
+      if (txn_wdata[1]) begin
+        port_counts.clear(txn_t_req, now);
+        foreach (hypothesis[i]) hypothesis[i].counts.clear(txn_t_req, now);
+      end
+    end else if (txn_addr >= 16'h1000 && txn_addr < 16'h1100) begin
+      w = int'(txn_addr) - 16'h1000;
+      if (txn_core_reset) begin
+        config_value[w] = w[0] ? 32'd0 : CONFIG0_RESET;
+        config_other[w] = txn_wdata;
+        config_open[w] = 1'b1;
+      end else begin
+        config_value[w] = txn_wdata;
+        config_open[w] = 1'b0;
+      end
+    end
+    pending_write = 1'b0;
+  endfunction
+
+  // A write that lost its acknowledge to a register reset lands whole or not at all
+  realtime abandon_time = -1.0e9;
+
+  function automatic void abandon_transfer();
+    int w;
+    abandon_time = $realtime;
+    if (txn_we && txn_addr >= 16'h1000 && txn_addr < 16'h1100) begin
+      w = int'(txn_addr) - 16'h1000;
+      config_other[w] = txn_wdata;
+      config_open[w] = 1'b1;
+    end
+    pending_write = 1'b0;
+    txn_active = 1'b0;
+  endfunction
+
+  // Register host
+
+  bit host_drops_on_reset = 1'b0;
+  bit host_busy = 1'b0;
+  int host_hold = 0;
+
+  task automatic reg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    bit restart;
+    rdata = '0;
+    while (host_busy) @(reg_sampled);
+    host_busy = 1'b1;
+    while (r_ack || !reg_rst_n) @(reg_sampled);
+    // A configuration write is announced a little before reg_req rises, because an
+    // update accepted just before it can be replayed after the write lands
+    if (we && addr >= 16'h1000 && addr < 16'h1100) begin
+      pending_write = 1'b1;
+      pending_word = int'(addr) - 16'h1000;
+      pending_value = wdata;
+      #(30.0);
+    end
+    if (we && addr == 16'h0001 && wdata[0]) hold_possible = 1'b1;
+    @(reg_sampled);
+    #(REG_DRIVE_NS);
+    reg_addr = addr;
+    reg_we = we;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    txn_active = 1'b1;
+    txn_we = we;
+    txn_addr = addr;
+    txn_wdata = wdata;
+    txn_acked = 1'b0;
+    txn_core_reset = 1'b0;
+    txn_t_req = $realtime;
+    if (we && addr == 16'h0001 && !wdata[0]) hold_on = 1'b0;
+
+    forever begin
+      // Acknowledge
+      forever begin
+        @(reg_sampled);
+        if (txn_acked) break;
+        if (ack_wait >= ACK_LIMIT || errors > ERROR_LIMIT) begin
+          #(REG_DRIVE_NS);
+          reg_req = 1'b0;
+          abandon_transfer();
+          host_busy = 1'b0;
+          return;
+        end
+        if (reg_reset_edges >= CLOSE_EDGE) begin
+          if (host_drops_on_reset) begin
+            #(REG_DRIVE_NS);
+            reg_req = 1'b0;
+            abandon_transfer();
+            while (!reg_rst_n) @(reg_sampled);
+            host_busy = 1'b0;
+            return;
+          end
+          // A request still high after the reset is a new one, served afresh
+          while (!reg_rst_n) @(reg_sampled);
+          txn_t_req = $realtime;
+        end
+      end
+
+      // The host may keep reg_req high a while after reg_ack rises
+      restart = 1'b0;
+      repeat (pick(0, host_hold)) begin
+        @(reg_sampled);
+        if (reg_reset_edges >= CLOSE_EDGE) break;
+      end
+      if (reg_reset_edges >= CLOSE_EDGE && !host_drops_on_reset) begin
+        while (!reg_rst_n) @(reg_sampled);
+        txn_acked = 1'b0;
+        txn_t_req = $realtime;
+        restart = 1'b1;
+      end
+      if (!restart) break;
+    end
+    #(REG_DRIVE_NS);
+    reg_req = 1'b0;
+    while (!reg_rst_n) @(reg_sampled);
+    forever begin
+      @(reg_sampled);
+      if (!r_ack || release_wait >= RELEASE_LIMIT || errors > ERROR_LIMIT) break;
+    end
+    txn_active = 1'b0;
+    rdata = txn_rdata;
+    host_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_peek(input logic [15:0] addr);
+    logic [31:0] unused;
+    reg_access(1'b0, addr, '0, unused);
+  endtask
+
+  task automatic read_counters();
+    for (int c = 0; c < COUNTERS; c++) reg_peek(16'h0010 + 16'(c));
+  endtask
+
+  function automatic logic [15:0] config_address(int series, int word);
+    return 16'h1000 + 16'(2 * series + word);
+  endfunction
+
+  // Sequencing helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(core_sampled);
+  endtask
+
+  task automatic wait_open();
+    while (!core_open) @(core_sampled);
+  endtask
+
+  task automatic wait_sent();
+    while (update_queue.size() != 0 || generate_left != 0 || upd_valid) @(core_sampled);
+  endtask
+
+  task automatic wait_drained();
+    while (pending_records() != 0) @(core_sampled);
+    cycles(4);
+  endtask
+
+  task automatic quiesce();
+    int saved;
+    wait_sent();
+    saved = ready_mode;
+    ready_mode = 0;
+    wait_drained();
+    ready_mode = saved;
+    cycles(50);
+  endtask
+
+  task automatic core_reset_pulse(realtime length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(realtime length);
+    reg_rst_n = 1'b0;
+    reg_reset_fall = $realtime;
+    #(length);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Points in time away from the edges
+  task automatic align_core(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+  endtask
+
+  task automatic align_reg(real offset_ns);
+    @(posedge reg_clk);
+    #(offset_ns);
+  endtask
+
+  // Tests
+
+  function automatic realtime test_budget(string name);
+    case (name)
+      "workload": return 40000.0;
+      default: return 100000.0;
+    endcase
+  endfunction
+
+  // Deletes every level of a row, best first
+  task automatic clear_row(int row);
+    int price;
+    wait_sent();
+    while (hypothesis[0].levels_in_window(row) != 0) begin
+      price = hypothesis[0].best_price(row);
+      send(row >> 1, row & 1, OP_DELETE, price, 0, 0);
+      wait_sent();
+    end
+  endtask
+
+  // Rows that hold any level, with their best price, for probing after a reset
+  function automatic void live_rows(ref int rows[$], ref int prices[$]);
+    rows.delete();
+    prices.delete();
+    for (int r = 0; r < ROWS; r++) begin
+      if (hypothesis[0].levels_in_window(r) != 0) begin
+        rows.push_back(r);
+        prices.push_back(hypothesis[0].best_price(r));
+      end
+    end
+  endfunction
+
+  // After a core reset every row must start empty: a modify of a level from
+  // before the reset finds nothing, and an add followed by its delete must not
+  // re-center on a stale pool
+  task automatic probe_empty(int rows[$], int prices[$], int limit);
+    int i;
+    for (int n = 0; n < rows.size() && n < limit; n++) begin
+      i = pick(0, rows.size() - 1);
+      send(rows[i] >> 1, rows[i] & 1, OP_MODIFY, prices[i], 5, 0);
+      send(rows[i] >> 1, rows[i] & 1, OP_ADD, prices[i], 5, 1);
+      send(rows[i] >> 1, rows[i] & 1, OP_DELETE, prices[i], 0, 0);
+    end
+    wait_sent();
+  endtask
+
+  // Workload: one update every two cycles on many series, then an idle stretch
+  task automatic test_workload();
+    int base;
+    realtime load_start;
+    realtime load_end;
+    realtime idle_start;
+    realtime idle_end;
+    real interval;
+    ready_mode = 0;
+
+    // Book build on every series, with pool levels on both sides
+    for (int s = 0; s < 128; s++) begin
+      base = 20000 + 300 * s;
+      send(s, 0, OP_ADD, base, pick(1, 500), pick(0, 5));
+      send(s, 1, OP_ADD, base + 40, pick(1, 500), pick(0, 5));
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int s = 0; s < 128; s++) begin
+        base = 20000 + 300 * s;
+        send(s, 0, OP_ADD, base - pick(0, 23), pick(1, 500), pick(0, 5));
+        send(s, 1, OP_ADD, base + 40 + pick(0, 23), pick(1, 500), pick(0, 5));
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 128; s++) begin
+        base = 20000 + 300 * s;
+        send(s, 0, OP_ADD, base - 24 - pick(0, 30), pick(1, 500), pick(0, 5));
+        send(s, 1, OP_ADD, base + 64 + pick(0, 30), pick(1, 500), pick(0, 5));
+      end
+    end
+    wait_sent();
+    wait_drained();
+
+    // Steady phase without re-centers
+    use_series(0, 127);
+    stimulus_safe = 1'b1;
+    set_weights(30, 40, 8, 6, 8, 3, 0, 0, 0);
+    gap_low = 0;
+    gap_high = 0;
+    cycles(20);
+    steady = 1'b1;
+    generate_left = 3000;
+    wait_sent();
+    steady = 1'b0;
+    load_start = steady_first_time;
+    load_end = steady_last_time;
+    wait_drained();
+    if (steady_recenters != 0) fail($sformatf("%0d re-centers in the steady phase", steady_recenters));
+    if (steady_valid_gaps != 0) fail($sformatf("upd_valid fell %0d times in the steady phase", steady_valid_gaps));
+    interval = steady_count > 1 ? real'(steady_last - steady_first) / real'(steady_count - 1) : 0.0;
+    $display("FIGURE update_interval_cycles %0.4f", interval);
+    if (steady_count < 2 || interval > 2.0) fail($sformatf("update interval %0.4f cycles", interval));
+
+    // Idle stretch, clocks running
+    cycles(20);
+    idle_start = $realtime;
+    cycles(3000);
+    idle_end = $realtime;
+    $display("FIGURE load_start_ns %0.3f", load_start);
+    $display("FIGURE load_end_ns %0.3f", load_end);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+    stimulus_safe = 1'b0;
+  endtask
+
+  // Re-center storms, first adds, clamps at both ends of the price range
+  task automatic test_recenter();
+    int headroom_list[16] = '{0, 1, 2, 7, 8, 9, 15, 16, 23, 30, 31, 4, 12, 20, 27, 3};
+    int top;
+    ready_mode = 0;
+
+    // Headroom through the register port
+    for (int s = 0; s < 16; s++) reg_write(config_address(s, 0), {random32()} & 32'hFFFF_FFE0 | headroom_list[s]);
+    reg_write(config_address(43, 0), 32'h0000_0000);
+    reg_write(config_address(44, 0), 32'hFFFF_FFFF);
+    reg_write(config_address(46, 0), 32'h0000_001F);
+    reg_write(config_address(47, 0), 32'hABCD_EF00);
+    for (int s = 0; s < 16; s += 3) reg_peek(config_address(s, 0));
+
+    // First adds of both sides from reset
+    for (int s = 0; s < 64; s++) begin
+      send(s, 0, OP_ADD, pick(100, 1 << 20), pick(1, 900), pick(0, 9));
+      send(s, 1, OP_ADD, pick(100, 1 << 20), pick(1, 900), pick(0, 9));
+    end
+    wait_sent();
+
+    // Storms with every headroom
+    use_series(0, 15);
+    stimulus_safe = 1'b0;
+    set_weights(15, 10, 20, 10, 3, 3, 35, 2, 2);
+    spread = 40;
+    base_low = 200;
+    base_high = 400000;
+    generate_left = 700;
+    wait_sent();
+    spread = 600;
+    generate_left = 250;
+    wait_sent();
+    base_low = 24'h80_0000;
+    base_high = PRICE_MAX - 2000;
+    spread = 40;
+    generate_left = 300;
+    wait_sent();
+
+    // A side cleared and refilled beyond its old window
+    send(40, 0, OP_ADD, 5000, 10, 1);
+    send(40, 0, OP_ADD, 4990, 11, 1);
+    send(40, 0, OP_ADD, 4970, 12, 1);
+    send(40, 1, OP_ADD, 6000, 10, 1);
+    send(40, 1, OP_ADD, 6010, 11, 1);
+    send(40, 1, OP_ADD, 6040, 12, 1);
+    clear_row(80);
+    clear_row(81);
+    send(40, 0, OP_ADD, 3000, 7, 2);
+    send(40, 1, OP_ADD, 7000, 7, 2);
+    send(40, 0, OP_ADD, 2990, 7, 2);
+    send(40, 1, OP_ADD, 7010, 7, 2);
+    clear_row(80);
+    clear_row(81);
+    send(40, 0, OP_ADD, 9000, 7, 2);
+    send(40, 1, OP_ADD, 100, 7, 2);
+
+    // Cheap options: the anchor clamps to 0
+    send(42, 1, OP_ADD, 5, 10, 1);
+    send(42, 1, OP_ADD, 40, 7, 1);
+    send(42, 1, OP_ADD, 0, 3, 1);
+    send(42, 1, OP_ADD, 31, 3, 1);
+    send(42, 1, OP_ADD, 32, 3, 1);
+    send(42, 1, OP_ADD, 2, 3, 1);
+    send(42, 0, OP_ADD, 5, 10, 1);
+    send(42, 0, OP_ADD, 40, 4, 1);
+    send(42, 0, OP_ADD, 0, 1, 1);
+    send(42, 0, OP_ADD, 16, 1, 1);
+    send(42, 0, OP_DELETE, 40, 0, 0);
+    send(42, 0, OP_ADD, 31, 2, 1);
+    send(42, 0, OP_ADD, 32, 2, 1);
+    send(43, 1, OP_ADD, 0, 5, 1);
+    send(43, 0, OP_ADD, 0, 5, 1);
+    send(43, 0, OP_ADD, 31, 5, 1);
+    send(43, 0, OP_ADD, 32, 5, 1);
+    send(43, 1, OP_ADD, 33, 5, 1);
+    send(44, 1, OP_ADD, 3, 5, 1);
+    send(44, 0, OP_ADD, 3, 5, 1);
+    send(44, 0, OP_ADD, 34, 5, 1);
+    send(44, 0, OP_ADD, 35, 5, 1);
+    send(44, 1, OP_ADD, 1, 5, 1);
+    wait_sent();
+    clear_row(85);
+    clear_row(84);
+
+    // Top of the price range: the anchor clamps to 2**24 - W
+    top = PRICE_MAX;
+    send(45, 0, OP_ADD, top, 5, 1);
+    send(45, 0, OP_ADD, top - 31, 5, 1);
+    send(45, 0, OP_ADD, top - 32, 5, 1);
+    send(45, 1, OP_ADD, top, 5, 1);
+    send(45, 1, OP_ADD, top - 20, 5, 1);
+    send(45, 1, OP_ADD, top - 40, 5, 1);
+    send(45, 1, OP_ADD, top - 1, 5, 1);
+    send(46, 0, OP_ADD, top - 3, 5, 1);
+    send(46, 1, OP_ADD, top - 3, 5, 1);
+    send(46, 1, OP_ADD, top, 5, 1);
+    send(46, 0, OP_ADD, top - 40, 5, 1);
+    send(47, 0, OP_ADD, top, 5, 1);
+    send(47, 1, OP_ADD, top, 5, 1);
+    send(47, 1, OP_ADD, top - 31, 5, 1);
+    send(47, 1, OP_ADD, top - 32, 5, 1);
+    wait_sent();
+    clear_row(90);
+    clear_row(91);
+
+    // A large re-center and the record right after it
+    foreach (headroom_list[i]) if (i < 6) send(48, 0, OP_ADD, 1000 - 4 * i, 10 + i, 1);
+    send(48, 0, OP_ADD, 970, 3, 1);
+    send(48, 0, OP_ADD, 960, 3, 1);
+    send(48, 0, OP_ADD, 950, 3, 1);
+    send(48, 0, OP_ADD, 940, 3, 1);
+    send(48, 0, OP_ADD, 5000, 20, 2);
+    send(48, 0, OP_ADD, 4999, 21, 2);
+    send(48, 0, OP_MODIFY, 990, 1, 0);
+    send(48, 1, OP_ADD, 9000, 10, 1);
+    send(48, 1, OP_ADD, 9010, 10, 1);
+    send(48, 1, OP_ADD, 9020, 10, 1);
+    send(48, 1, OP_ADD, 9050, 10, 1);
+    send(48, 1, OP_ADD, 9060, 10, 1);
+    send(48, 1, OP_ADD, 100, 10, 1);
+    send(48, 1, OP_ADD, 101, 10, 1);
+    wait_sent();
+    clear_row(96);
+    clear_row(97);
+
+    // New headroom values used by the next re-center
+    for (int h = 0; h < 32; h += 5) begin
+      reg_write(config_address(49, 0), 32'(h));
+      send(49, 0, OP_ADD, 7000 + h, 3, 1);
+      send(49, 0, OP_ADD, 7000 + h - 31 + (h > 0 ? h - 1 : 0), 3, 1);
+      send(49, 0, OP_ADD, 7000 + h + h + 1, 3, 1);
+      send(49, 1, OP_ADD, 7000 + h, 3, 1);
+      send(49, 1, OP_ADD, 7000 + h - h - 1, 3, 1);
+      send(49, 1, OP_ADD, 7000 + 31 - h, 3, 1);
+      wait_sent();
+      clear_row(98);
+      clear_row(99);
+    end
+  endtask
+
+  // Pool full, displacement, drops, recall, pool modify and delete
+  task automatic test_pool();
+    ready_mode = 0;
+    reg_write(config_address(11, 0), 32'd31);
+
+    // Bid side
+    send(10, 0, OP_ADD, 128, 10, 1);
+    send(10, 0, OP_ADD, 60, 6, 1);
+    send(10, 0, OP_ADD, 55, 5, 1);
+    send(10, 0, OP_ADD, 50, 4, 1);
+    send(10, 0, OP_ADD, 45, 3, 1);
+    send(10, 0, OP_ADD, 96, 9, 1);
+    send(10, 0, OP_ADD, 40, 2, 1);
+    send(10, 0, OP_ADD, 50, 2, 1);
+    send(10, 0, OP_ADD, 100, 8, 1);
+    send(10, 0, OP_ADD, 30, 2, 1);
+    send(10, 0, OP_MODIFY, 60, 5, 2);
+    send(10, 0, OP_MODIFY, 55, -100, 0);
+    send(10, 0, OP_ADD, 47, 2, 1);
+    send(10, 0, OP_DELETE, 100, 0, 0);
+    send(10, 0, OP_MODIFY, 100, 1, 0);
+    send(10, 0, OP_ADD, 104, 4, 1);
+    send(10, 0, OP_DELETE, 128, 0, 0);
+    send(10, 0, OP_ADD, 44, 4, 1);
+    send(10, 0, OP_ADD, 43, 4, 1);
+    send(10, 0, OP_DELETE, 104, 0, 0);
+    send(10, 0, OP_DELETE, 96, 0, 0);
+    send(10, 0, OP_MODIFY, 60, -11, 0);
+    send(10, 0, OP_DELETE, 47, 0, 0);
+
+    // Ask side
+    send(10, 1, OP_ADD, 1000, 10, 1);
+    send(10, 1, OP_ADD, 1030, 6, 1);
+    send(10, 1, OP_ADD, 1040, 5, 1);
+    send(10, 1, OP_ADD, 1050, 4, 1);
+    send(10, 1, OP_ADD, 1060, 3, 1);
+    send(10, 1, OP_ADD, 1025, 9, 1);
+    send(10, 1, OP_ADD, 1070, 2, 1);
+    send(10, 1, OP_ADD, 1024, 2, 1);
+    send(10, 1, OP_MODIFY, 1030, -6, 0);
+    send(10, 1, OP_ADD, 1055, 2, 1);
+    send(10, 1, OP_DELETE, 1000, 0, 0);
+    send(10, 1, OP_ADD, 990, 2, 1);
+    send(10, 1, OP_ADD, 900, 2, 1);
+    send(10, 1, OP_DELETE, 900, 0, 0);
+
+    // Same cases with the widest headroom
+    send(11, 0, OP_ADD, 500, 10, 1);
+    for (int i = 1; i <= 6; i++) send(11, 0, OP_ADD, 500 - 31 - 3 * i, i, 1);
+    send(11, 0, OP_DELETE, 500, 0, 0);
+    send(11, 1, OP_ADD, 500, 10, 1);
+    for (int i = 1; i <= 6; i++) send(11, 1, OP_ADD, 500 + 31 + 3 * i, i, 1);
+    send(11, 1, OP_DELETE, 500, 0, 0);
+    wait_sent();
+
+    // Pool-heavy traffic on a few series
+    use_series(10, 13);
+    set_weights(10, 5, 12, 35, 12, 8, 10, 4, 2);
+    spread = 12;
+    base_low = 1000;
+    base_high = 3000;
+    generate_left = 1000;
+    wait_sent();
+    use_series(120, 127);
+    base_low = 24'hF0_0000;
+    base_high = 24'hF0_4000;
+    generate_left = 600;
+    wait_sent();
+  endtask
+
+  // Unmatched updates, underflow, saturation, malformed updates
+  task automatic test_unmatched();
+    ready_mode = 0;
+    for (int side = 0; side < 2; side++) begin
+      int far;
+      int best;
+      far = side == 0 ? 400 : 600;
+      best = side == 0 ? 600 : 400;
+      send(12, side, OP_MODIFY, 500, 5, 1);
+      send(12, side, OP_DELETE, 500, 0, 0);
+      send(12, side, 3, 500, 5, 1);
+      send(12, side, OP_ADD, 500, 0, 1);
+      send(12, side, OP_ADD, 500, -1, 1);
+      send(12, side, OP_ADD, 500, 10, 1);
+      send(12, side, OP_MODIFY, 501, 5, 1);
+      send(12, side, OP_DELETE, 499, 0, 0);
+      send(12, side, OP_MODIFY, best, 5, 1);
+      send(12, side, OP_DELETE, best, 0, 0);
+      send(12, side, OP_ADD, best, -(1 << 23), 0);
+      send(12, side, 3, best, 5, 1);
+      send(12, side, OP_MODIFY, far, 5, 1);
+      send(12, side, OP_DELETE, far, 0, 0);
+      send(12, side, OP_ADD, far, 5, 1);
+      send(12, side, OP_MODIFY, far + 1, 5, 1);
+      send(12, side, OP_MODIFY, far, -5, 0);
+      send(12, side, OP_ADD, far, 5, 1);
+      send(12, side, OP_MODIFY, far, -6, 0);
+      send(12, side, OP_ADD, far, 1, 127);
+      send(12, side, OP_ADD, far, (1 << 23) - 1, 127);
+      send(12, side, OP_ADD, far, (1 << 23) - 1, 127);
+      send(12, side, OP_ADD, far, (1 << 23) - 1, 1);
+      send(12, side, OP_MODIFY, far, -1, -128);
+      send(12, side, OP_MODIFY, far, 0, -128);
+      send(12, side, OP_MODIFY, far, 0, -1);
+      send(12, side, 3, far, -5, 0);
+      send(12, side, OP_DELETE, far, 7, 7);
+      send(12, side, OP_MODIFY, 500, -10, 0);
+      send(12, side, OP_ADD, 500, 10, 1);
+      send(12, side, OP_MODIFY, 500, -11, 0);
+      send(12, side, OP_ADD, 500, (1 << 23) - 1, 127);
+      send(12, side, OP_ADD, 500, (1 << 23) - 1, 127);
+      send(12, side, OP_ADD, 500, (1 << 23) - 1, 127);
+      send(12, side, OP_MODIFY, 500, -1, 0);
+      send(12, side, OP_MODIFY, 500, 100, 0);
+      send(12, side, OP_ADD, 502, 1, -5);
+      send(12, side, OP_MODIFY, 502, 0, 127);
+      send(12, side, OP_MODIFY, 502, 0, 127);
+      send(12, side, OP_MODIFY, 502, 0, 127);
+      send(12, side, OP_MODIFY, 502, 0, -128);
+      send(12, side, OP_MODIFY, 502, -(1 << 23), -128);
+      send(12, side, 3, 503, 5, 1);
+      send(12, side, OP_MODIFY, 500, -(1 << 24) + 1, 0);
+      send(12, side, OP_DELETE, 500, 0, 0);
+    end
+    wait_sent();
+
+    // Random mix heavy in drops
+    use_series(12, 15);
+    set_weights(15, 25, 5, 8, 8, 2, 4, 25, 15);
+    size_high = 3000;
+    spread = 30;
+    generate_left = 800;
+    wait_sent();
+    size_high = 1000;
+  endtask
+
+  // Back-to-back updates on one row, two cycles apart
+  task automatic test_forward();
+    bit missing;
+    ready_mode = 0;
+    use_series(20, 23);
+    set_weights(20, 15, 15, 15, 8, 6, 18, 3, 2);
+    spread = 20;
+    base_low = 5000;
+    base_high = 6000;
+    burst_length = 10;
+    burst_reuse = 35;
+    gap_low = 0;
+    gap_high = 0;
+    generate_left = 1500;
+    wait_sent();
+    burst_length = 0;
+    wait_drained();
+    evaluate_timing();
+    accepted.delete();
+    record_head = 0;
+    $display("NOTE pairs normal/normal %0d pool/pool %0d normal/recenter %0d recenter/normal %0d pool/recenter %0d recenter/pool %0d",
+             pair_seen[0][0], pair_seen[1][1], pair_seen[0][2], pair_seen[2][0], pair_seen[1][2], pair_seen[2][1]);
+    missing = pair_seen[0][0] == 0 || pair_seen[1][1] == 0 || pair_seen[0][2] == 0 || pair_seen[1][2] == 0;
+    if (missing) fail("a back-to-back pair kind was never exercised");
+
+    // Pairs led by a re-center exist only where ingress takes the next update before the stall
+    if (accepts_after_recenter != 0 && (pair_seen[2][0] == 0 || pair_seen[2][1] == 0))
+      fail("no back-to-back pair led by a re-center was exercised");
+    if (accepts_after_recenter == 0) $display("NOTE no update was accepted two cycles after a re-center");
+  endtask
+
+  // Record backpressure: FIFO full, ingress stops, idle, drain
+  task automatic test_backpressure();
+    int quiet;
+    int waited;
+    int earlier;
+    use_series(30, 37);
+    set_weights(25, 20, 10, 10, 5, 5, 10, 5, 3);
+    ready_mode = 0;
+    generate_left = 150;
+    wait_sent();
+
+    // Ingress must stop with rec_ready low
+    ready_mode = 2;
+    generate_left = 80;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 100 && waited < 3000) begin
+      earlier = accepted.size();
+      cycles(1);
+      waited++;
+      if (accepted.size() != earlier) quiet = 0;
+      else quiet++;
+    end
+    if (quiet < 100) fail("ingress did not stop with rec_ready low");
+    cycles(300);
+    generate_left = 0;
+    ready_mode = 0;
+    wait_sent();
+    wait_drained();
+
+    // Full FIFO with the feed idle
+    ready_mode = 2;
+    generate_left = 12;
+    cycles(400);
+    generate_left = 0;
+    cycles(400);
+    ready_mode = 0;
+    wait_sent();
+    wait_drained();
+
+    // Random rec_ready
+    ready_mode = 1;
+    for (int i = 0; i < 3; i++) begin
+      ready_percent = 30 + 30 * i;
+      generate_left = 350;
+      wait_sent();
+    end
+    ready_percent = 50;
+    gap_low = 0;
+    gap_high = 3;
+    generate_left = 300;
+    wait_sent();
+    gap_high = 0;
+    ready_mode = 0;
+  endtask
+
+  // Register map, HOLD, CLEAR, counters and configuration words
+  task automatic test_registers();
+    logic [15:0] unused[] = '{16'h0002, 16'h0003, 16'h0008, 16'h000F, 16'h001B, 16'h001C, 16'h001F, 16'h0020,
+                              16'h0030, 16'h0040, 16'h0080, 16'h0100, 16'h0200, 16'h0400, 16'h0800, 16'h0FFF,
+                              16'h1100, 16'h1101, 16'h1200, 16'h1400, 16'h1800, 16'h2000, 16'h2011, 16'h3000,
+                              16'h4000, 16'h4001, 16'h4010, 16'h5000, 16'h5001, 16'h8000, 16'h8001, 16'h8010,
+                              16'h9000, 16'h9001, 16'hC000, 16'hF000, 16'hFFFF, 16'h0401, 16'h0411, 16'h1180};
+    int series_list[8] = '{0, 1, 2, 3, 63, 64, 126, 127};
+    int earlier;
+    ready_mode = 0;
+
+    // Identity and reset values
+    reg_peek(16'h0000);
+    reg_peek(16'h0001);
+    read_counters();
+    reg_peek(config_address(0, 0));
+    reg_peek(config_address(127, 1));
+    foreach (unused[i]) reg_peek(unused[i]);
+
+    // Some counts first
+    use_series(0, 7);
+    set_weights(20, 15, 10, 10, 5, 5, 15, 10, 10);
+    generate_left = 200;
+    quiesce();
+    read_counters();
+
+    // Writes that must change nothing
+    reg_write(16'h0000, 32'hFFFF_FFFF);
+    for (int c = 0; c < COUNTERS; c++) reg_write(16'h0010 + 16'(c), random32());
+    foreach (unused[i]) reg_write(unused[i], 32'hFFFF_FFFF);
+    reg_peek(16'h0000);
+    reg_peek(16'h0001);
+    read_counters();
+    foreach (series_list[i]) begin
+      reg_peek(config_address(series_list[i], 0));
+      reg_peek(config_address(series_list[i], 1));
+    end
+    foreach (unused[i]) reg_peek(unused[i]);
+
+    // Configuration words, one at a time
+    foreach (series_list[i]) begin
+      reg_write(config_address(series_list[i], i % 2), random32());
+      reg_peek(config_address(series_list[i], 0));
+      reg_peek(config_address(series_list[i], 1));
+      reg_write(config_address(series_list[i], 1 - i % 2), random32());
+      reg_peek(config_address(series_list[i], 0));
+      reg_peek(config_address(series_list[i], 1));
+    end
+    foreach (series_list[i]) reg_write(config_address(series_list[i], 0), 32'd8 | (random32() & 32'hFFFF_FFE0));
+
+    // Counters while they count
+    ready_mode = 1;
+    ready_percent = 80;
+    generate_left = 100000;
+    repeat (3) read_counters();
+
+    // HOLD stops ingress
+    reg_write(16'h0001, 32'h0000_0001);
+    cycles(200);
+    reg_peek(16'h0001);
+    reg_peek(16'h0010);
+    cycles(100);
+    reg_peek(16'h0010);
+    reg_write(16'h0001, 32'h0000_0000);
+    earlier = accepted.size();
+    cycles(200);
+    if (accepted.size() == earlier) fail("ingress did not resume after HOLD was cleared");
+
+    // CLEAR while counting, then at rest
+    reg_write(16'h0001, 32'h0000_0002);
+    read_counters();
+    reg_peek(16'h0001);
+    generate_left = 0;
+    quiesce();
+    reg_write(16'h0001, 32'h0000_0002);
+    read_counters();
+    reg_peek(16'h0001);
+
+    // HOLD and CLEAR together with updates offered
+    generate_left = 100000;
+    cycles(100);
+    reg_write(16'h0001, 32'h0000_0003);
+    cycles(150);
+    reg_peek(16'h0001);
+    read_counters();
+    reg_write(16'h0001, 32'h0000_0000);
+    cycles(100);
+    generate_left = 0;
+    quiesce();
+    read_counters();
+
+    // Word writes on one series while its updates read the row. The headroom
+    // stays, so a word write that disturbs the other word shows in the book
+    use_series(5, 5);
+    set_weights(20, 10, 25, 10, 3, 3, 30, 2, 2);
+    spread = 40;
+    ready_mode = 0;
+    generate_left = 100000;
+    for (int round = 0; round < 8; round++) begin
+      reg_write(config_address(5, 0), (random32() & 32'hFFFF_FFE0) | (config_value[10] & 32'h1F));
+      reg_write(config_address(5, 1), random32());
+      reg_peek(config_address(5, 0));
+      reg_write(config_address(5, 1), random32());
+      reg_peek(config_address(5, 1));
+      reg_peek(config_address(4, 1));
+      reg_peek(config_address(6, 0));
+    end
+    generate_left = 0;
+    quiesce();
+
+    // A new headroom while updates of the series are in flight: each update
+    // takes the old or the new value, and a probe tells which
+    clear_row(18);
+    clear_row(19);
+    for (int round = 0; round < 6; round++) begin
+      int old_headroom;
+      int new_headroom;
+      int narrow;
+      old_headroom = int'(config_value[18][4:0]);
+      new_headroom = (old_headroom + pick(1, 30)) % 32;
+      narrow = old_headroom < new_headroom ? old_headroom : new_headroom;
+      fork
+        reg_write(config_address(9, 0), (random32() & 32'hFFFF_FFE0) | 32'(new_headroom));
+        begin
+          while (!pending_write) @(core_sampled);
+          #(real'(pick(0, 1200)) / 10.0);
+          send(9, 0, OP_ADD, 50000, 5, 1);
+          send(9, 1, OP_ADD, 60000, 5, 1);
+        end
+      join
+      wait_sent();
+      wait_drained();
+      send(9, 0, OP_ADD, 50000 + narrow + 1, 5, 1);
+      send(9, 1, OP_ADD, 60000 - narrow - 1, 5, 1);
+      wait_sent();
+      wait_drained();
+      if (hypothesis.size() != 1) fail("a headroom probe left more than one outcome open");
+      clear_row(18);
+      clear_row(19);
+    end
+    $display("NOTE %0d headroom hypotheses open at the end", hypothesis.size());
+  endtask
+
+  // Core reset alone
+  task automatic test_reset_core();
+    int rows[$];
+    int prices[$];
+    int target;
+    host_hold = 3;
+    use_series(0, 15);
+    set_weights(20, 15, 12, 12, 5, 5, 15, 5, 3);
+    spread = 40;
+    ready_mode = 1;
+    ready_percent = 85;
+    for (int s = 100; s < 128; s++) reg_write(config_address(s, 0), 32'd8 | (32'(s) << 8));
+
+    // Mid-traffic resets at random points, with an update and a register read
+    // offered in the first cycle after the reset ends
+    for (int trial = 0; trial < 6; trial++) begin
+      generate_left = pick(60, 250);
+      cycles(pick(30, 500));
+      live_rows(rows, prices);
+      generate_left = 0;
+      align_core(0.1 + 0.8 * real'(pick(0, 100)) / 100.0);
+      rst_n = 1'b0;
+      update_queue.push_back(update(pick(0, 15), pick(0, 1), pick(0, 2), pick(1000, 9000), pick(1, 50), 1));
+      #(RESET_NS);
+      rst_n = 1'b1;
+      fork
+        reg_peek(16'h0010 + 16'(pick(0, COUNTERS - 1)));
+      join_none
+      wait_open();
+      while (host_busy) @(reg_sampled);
+      wait_sent();
+      read_counters();
+      probe_empty(rows, prices, 6);
+    end
+
+    // Reset at each cycle offset of a register transfer
+    for (int trial = 0; trial < 30; trial++) begin
+      int offset;
+      int kind;
+      offset = trial % 15;
+      kind = trial / 15;
+      target = 100 + pick(0, 27);
+      generate_left = 100000;
+      cycles(pick(10, 40));
+      fork
+        begin
+          if (kind == 0) reg_write(config_address(target, trial % 2), random32());
+          else if (trial % 2 == 0) reg_peek(config_address(target, 0));
+          else reg_peek(16'h0010 + 16'(pick(0, COUNTERS - 1)));
+        end
+        begin
+          while (!txn_active || txn_acked) @(reg_sampled);
+          #(REG_DRIVE_NS + 10.0 * offset + real'(pick(5, 95)) / 10.0);
+          generate_left = 0;
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      wait_open();
+      reg_peek(config_address(target, 0));
+      reg_peek(config_address(target, 1));
+      reg_peek(config_address(target - 1, 0));
+    end
+
+    // A register write during the sweep reaches only its own row
+    generate_left = 0;
+    quiesce();
+    align_core(0.5);
+    core_reset_pulse(RESET_NS);
+    target = 90;
+    reg_write(config_address(target, 0), 32'h1234_5671);
+    if (ack_time < open_time) fail("a register write was served during the sweep");
+    reg_peek(16'h0001);
+    read_counters();
+    reg_peek(config_address(target, 0));
+    reg_peek(config_address(target, 1));
+    reg_peek(config_address(target - 1, 0));
+    reg_peek(config_address(target + 1, 0));
+    wait_open();
+    generate_left = 200;
+    wait_sent();
+
+    // HOLD goes with a core reset
+    reg_write(16'h0001, 32'h0000_0001);
+    generate_left = 100000;
+    cycles(100);
+    generate_left = 0;
+    align_core(0.4);
+    core_reset_pulse(RESET_NS);
+    wait_open();
+    reg_peek(16'h0001);
+    generate_left = 100;
+    wait_sent();
+  endtask
+
+  // Register port reset alone, at every phase of read and write transfers
+  task automatic test_reset_reg();
+    int target;
+    int offset;
+    bit write;
+    host_hold = 4;
+    use_series(0, 7);
+    set_weights(20, 15, 12, 12, 5, 5, 15, 5, 3);
+    spread = 40;
+    ready_mode = 1;
+    ready_percent = 90;
+    for (int s = 60; s < 72; s++) begin
+      reg_write(config_address(s, 0), 32'h0000_0008 | (32'(s) << 16));
+      reg_write(config_address(s, 1), 32'hC0DE_0000 | 32'(s));
+    end
+    generate_left = 100000;
+    for (int trial = 0; trial < 56; trial++) begin
+      offset = trial % 14;
+      write = (trial / 14) % 2;
+      host_drops_on_reset = (trial / 28) % 2;
+      target = 61 + pick(0, 9);
+      fork
+        begin
+          if (write) reg_write(config_address(target, trial % 2), random32());
+          else if (trial % 3 == 0) reg_peek(config_address(target, trial % 2));
+          else reg_peek(16'h0010 + 16'(pick(0, 1)));
+        end
+        begin
+          while (!txn_active || txn_acked) @(reg_sampled);
+          #(REG_DRIVE_NS + 10.0 * offset + real'(pick(5, 95)) / 10.0);
+          reg_reset_pulse(RESET_NS);
+        end
+      join
+      host_drops_on_reset = 1'b0;
+      reg_peek(config_address(target, 0));
+      reg_peek(config_address(target, 1));
+      reg_peek(config_address(target + (trial % 2 == 0 ? 1 : -1), trial % 2));
+    end
+    for (int s = 60; s < 72; s++) reg_peek(config_address(s, 0));
+
+    // HOLD stays through a register port reset
+    reg_write(16'h0001, 32'h0000_0001);
+    cycles(50);
+    align_reg(4.1);
+    reg_reset_pulse(RESET_NS);
+    cycles(150);
+    reg_peek(16'h0001);
+    reg_write(16'h0001, 32'h0000_0000);
+    cycles(100);
+    generate_left = 0;
+  endtask
+
+  // Both resets, together and overlapping in both orders
+  task automatic test_reset_both();
+    int rows[$];
+    int prices[$];
+    int target;
+    int mode;
+    realtime lag;
+    host_hold = 3;
+    use_series(0, 7);
+    set_weights(20, 15, 12, 12, 5, 5, 15, 5, 3);
+    spread = 40;
+    ready_mode = 1;
+    ready_percent = 85;
+    for (int trial = 0; trial < 9; trial++) begin
+      mode = trial % 3;
+      lag = 5.0 + real'(pick(0, 700)) / 10.0;
+      target = 80 + trial;
+      host_drops_on_reset = trial % 2;
+      generate_left = 100000;
+      cycles(pick(100, 400));
+      live_rows(rows, prices);
+      fork
+        begin
+          if (trial % 2 == 0) reg_write(config_address(target, trial % 4 / 2), random32());
+          else reg_peek(16'h0010 + 16'(pick(0, COUNTERS - 1)));
+        end
+        begin
+          while (!txn_active || txn_acked) @(reg_sampled);
+          #(REG_DRIVE_NS + real'(pick(0, 90)));
+          generate_left = 0;
+          case (mode)
+            0: fork
+                core_reset_pulse(RESET_NS);
+                reg_reset_pulse(RESET_NS);
+              join
+            1: fork
+                core_reset_pulse(RESET_NS);
+                begin
+                  #(lag);
+                  reg_reset_pulse(RESET_NS);
+                end
+              join
+            default: fork
+                reg_reset_pulse(RESET_NS);
+                begin
+                  #(lag);
+                  core_reset_pulse(RESET_NS);
+                end
+              join
+          endcase
+        end
+      join
+      host_drops_on_reset = 1'b0;
+      wait_open();
+      read_counters();
+      reg_peek(config_address(target, 0));
+      reg_peek(config_address(target, 1));
+      reg_peek(16'h0001);
+      probe_empty(rows, prices, 4);
+    end
+  endtask
+
+  // Long seeded mix on a few series with register traffic
+  task automatic test_random();
+    int traffic_series;
+    int choice;
+    int series;
+    traffic_series = 2 + seed % 3;
+    use_series(0, traffic_series - 1);
+    set_weights(pick(10, 30), pick(5, 25), pick(5, 20), pick(5, 20), pick(2, 10), pick(2, 10), pick(5, 20),
+                pick(1, 8), pick(1, 6));
+    spread = pick(10, 60);
+    base_low = pick(0, PRICE_MAX - 100000);
+    base_high = base_low + pick(100, 90000);
+    ready_mode = 1;
+    ready_percent = pick(50, 95);
+    gap_low = 0;
+    gap_high = pick(0, 3);
+    burst_length = seed % 2 == 0 ? 6 : 0;
+    generate_left = 4000;
+    while (generate_left > 0 && errors == 0) begin
+      choice = pick(0, 9);
+      series = pick(0, traffic_series - 1);
+      case (choice)
+        0, 1: reg_peek(16'h0010 + 16'(pick(0, COUNTERS - 1)));
+        2: reg_peek(config_address(series, pick(0, 1)));
+        3: reg_write(config_address(series, 1), random32());
+        4: reg_write(config_address(series, 0), (random32() & 32'hFFFF_FFE0) | (config_value[2 * series] & 32'h1F));
+        5: reg_write(config_address(pick(64, 127), pick(0, 1)), random32());
+        6: reg_peek(config_address(pick(64, 127), pick(0, 1)));
+        7: reg_peek(pick(0, 1) == 0 ? 16'h0000 : 16'h0001);
+        8: reg_peek(16'(pick(0, 65535)) | 16'h2000);
+        default: begin
+          ready_percent = pick(40, 100);
+          cycles(pick(10, 200));
+        end
+      endcase
+    end
+  endtask
+
+  // Run control
+
+  task automatic finish_run();
+    // Closing burst with rec_ready high, so every run measures the latency
+    burst_length = 0;
+    ready_mode = 0;
+    gap_low = 0;
+    gap_high = 0;
+    generate_left = 24;
+    wait_sent();
+    quiesce();
+    read_counters();
+    reg_peek(16'h0001);
+    evaluate_timing();
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    $display("FIGURE recenter_stall_cycles %0d", worst_stall);
+    $display("NOTE %0d updates, %0d records, %0d core resets, %0d headroom branches, %0d register reads",
+             accepted_total, records_total, core_resets - 1, branches, reads_checked);
+    $display("NOTE %0d updates judged for latency, %0d re-center stalls, %0d intervals, end at %0.0f ns",
+             latency_samples, stall_samples, interval_checks, $realtime);
+    if (latency_samples == 0) fail("no update qualified for the latency figure");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    rng = rng ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(random32());
+    config_reset();
+    for (int a = 0; a < 3; a++) for (int b = 0; b < 3; b++) pair_seen[a][b] = 0;
+    begin
+      book_model first;
+      first = new(0.0);
+      hypothesis.push_back(first);
+    end
+    watchdog_ns = test_budget(test_name);
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        $display("BENCH FAIL (%0d errors)", errors);
+        $finish;
+      end
+      begin
+        forever begin
+          @(core_sampled);
+          if (errors > ERROR_LIMIT) begin
+            $display("BENCH FAIL (%0d errors, stopped early)", errors);
+            $finish;
+          end
+        end
+      end
+    join_none
+
+    // Power-on reset of both domains
+    #(100.3);
+    rst_n = 1'b1;
+    #(3.4);
+    reg_rst_n = 1'b1;
+    wait_open();
+
+    case (test_name)
+      "workload": test_workload();
+      "recenter": test_recenter();
+      "pool": test_pool();
+      "unmatched": test_unmatched();
+      "forward": test_forward();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
