@@ -182,7 +182,9 @@ the updates were accepted, one record for each update.
 A re-center holds ``upd_ready`` low. The update accepted right after a
 re-centering update is already taken when the re-center is found, and is replayed
 inside the block. With ``upd_valid`` and ``rec_ready`` held high, the accept after
-that one comes at most 8 cycles later than it would have with no re-center.
+that one comes at most 8 cycles later than it would have with no re-center. The
+replayed update's record is offered up to 14 cycles after its accept, and the
+nine-cycle bound above does not apply to it.
 
 ``upd_ready`` is high only when the four-entry record FIFO can take the records
 of every update in flight and one more, so ``rec_ready`` low for long enough stops
@@ -305,7 +307,10 @@ Each reset is taken into its own clock domain through a three-stage chain. The
 port that the reset closes shuts one cycle before the logic behind it is reset,
 and opens only after that logic has left reset. A transfer that completes before
 the port shuts is lost with the logic. Both resets must be held low for at least
-80 ns (eight ``reg_clk`` cycles, 64 ``clk`` cycles).
+80 ns (eight ``reg_clk`` cycles, 64 ``clk`` cycles). A register port reset must
+outlast a round trip of request and acknowledge through both synchronizers
+(about five ``reg_clk`` cycles), so that the core has finished with the held
+request before the port can take a new one.
 
 Core reset alone (``rst_n``)
   From the second ``clk`` edge after ``rst_n`` falls (the third, if ``rst_n``

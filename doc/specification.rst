@@ -743,10 +743,96 @@ cannot run (a missing tool or file, an unread line, a time-out) fails.
 Model checking
 --------------
 
-The ordering of forwarding, re-center, discard and replay is checked by a Murphi
-model of the pipeline, cycle by cycle, at the smallest size at which updates
-collide, against an abstract book that applies the rules of the interface
-specification in accept order. It checks the data of each record, record order,
-freedom from deadlock and the book invariants. The pipeline ordering model's
-findings, the decisions that they forced and the testbench cases taken from its
-counterexamples are listed in this section.
+Two Murphi models check the ordering rules before the RTL is trusted with them.
+``make model`` runs both, outside CI, with the apt package rumur, and each run
+must finish within five minutes on four threads.
+
+The pipeline model steps one core clock at a time through accept on even slots,
+the S1 reads, the forwarding select at the S2 registers, modify in S3,
+write-back in S4, the re-center sequencer with discard and replay of the younger
+update, and the record FIFO with its room rule. An abstract book beside it
+applies the rules of the interface specification atomically in accept order.
+The model has two series-sides, a window of four ticks, a pool of two slots,
+headroom 1 and sizes 1 to 3. It checks that every record equals the book's
+answer, that records leave in accept order with one per update, that memory
+equals the book whenever the pipeline is empty, the three book properties of
+the interface specification, and that ingress always opens again. It leaves out
+the order count, configuration writes, counters, ``HOLD``, resets, the bank split
+and the detail of the ranking, and its feed keeps at most three live levels a
+side, so records of four levels are not checked there.
+
+The register port model runs the four-phase handshake between the two clocks,
+with the synchronizers as free delays and either reset asserted at any point,
+and treats a message that a state does not expect as an error. It checks that
+no acknowledge carries wrong data, that a write never reaches another row and
+that the handshake never deadlocks once the resets end.
+
+Both models pass (pipeline about 9.8 million states per side in about 140 s,
+register port 5.4 million states in 77 s). Each of the rules below was taken
+out once, and the model then failed with a counterexample, so the check can
+fail. These variants are make targets that must stop on their named error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule taken out
+     - Error found
+   * - forwarding at the S2 registers
+     - record differs from the book
+   * - forwarding into S3 instead of S2
+     - two pool slots with one price
+   * - forwarding of the free-map view
+     - record differs from the book
+   * - side in the forwarding compare
+     - pool level inside or beyond the best end
+   * - discard of the younger update
+     - re-center while the sequencer is busy
+   * - replay of the younger update
+     - memory differs from the book when idle
+   * - FIFO room for updates in flight
+     - record FIFO overflow
+   * - accept on even slots only
+     - re-center while the sequencer is busy
+   * - core copy of the held request
+     - write carries other data
+   * - ``reg_ack`` held until ``reg_req`` falls
+     - ``reg_ack`` fell while ``reg_req`` was high
+   * - request withdrawn once acknowledged
+     - access started with no transfer in progress
+   * - minimum register port reset length
+     - access started with no transfer in progress
+   * - no reset on the core read-data register
+     - read data from another access
+
+The models settled these points, which the design follows.
+
+* Cycle numbering. The accept is at the end of cycle 0, the read at the end of
+  cycle 1, the S2 registers load at the end of cycle 2, the write registers at
+  the end of cycle 3, memory is written at the end of cycle 4 and the FIFO at
+  the end of cycle 5, so ``rec_valid`` rises in cycle 6.
+* Forwarding covers the whole side (row, occupancy, pool slots and free-map
+  bits) for any price, and its compare includes the side.
+* The pool is empty whenever the window is empty, so an add to an empty window
+  always re-centers on its own price.
+* A window emptied by a modify or delete is found after the modify in S3, and
+  the younger update is discarded in the same way as for an add.
+* Around a re-center, accept slots are at most 8 cycles apart, which is 6 beyond
+  the normal cadence. The replayed update's record comes 12 cycles after its
+  accept, or 14 if it re-centers itself. The nine-cycle latency bound does not
+  cover it.
+* ``upd_ready`` counts as in flight every update from S1 to S5, a re-centering
+  update until its record is written, and a pending replay. With ``rec_ready``
+  low exactly four updates are accepted.
+* The register port reset must outlast a round trip through both
+  synchronizers (about five ``reg_clk`` cycles), and the sweep must outlast an
+  acknowledge still on its way, which the 80 ns minimum and the 256-cycle sweep
+  both do.
+
+Each pipeline counterexample is replayed by the testbench as a directed case
+(series 5, bid, headroom 8). Three adds of 1000 accepted at cycles 0, 8 and 10
+must end at size 3. An add of 1000 followed by two adds of 950 two cycles apart
+must leave one pool level of size 2. A bid add at 1000, a bid add at 950 and an
+ask add at 1000 two cycles later must give an ask record with the ask level
+alone. Two adds of 1000 on an empty side two cycles apart give a re-centered
+record and then size 2. With ``rec_ready`` low, four updates are accepted and
+``upd_ready`` stays low.
