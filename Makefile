@@ -99,9 +99,16 @@ model:
 	$(MAKE) -C model
 
 # Landing checks
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CORES ?= 12
 CI_TARGETS += check-withdrawn-selftest check-withdrawn early
 
-.PHONY: ci
-ci: $(CI_TARGETS)
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only $(CI_CHECKS) --out build/signoff/ci
+.PHONY: ci ci-signoff ci-targets
+ci: $(CI_TARGETS) ci-signoff
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/ci
+
+ci-targets:
+	@echo $(CI_TARGETS) ci-signoff
+-include flow/checks.mk
