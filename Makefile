@@ -43,7 +43,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS_SETTINGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SYNTH_WORK) \
     PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
 
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: build/platform/asap7.manifest FORCE
 	@$(call stamp,$@,rtl/files.f $(RTL_FILES) flow/config.mk build/platform/asap7.manifest,$(ORFS_SETTINGS),&& yosys -V && openroad -version)
 
 build/synth/$(DESIGN).v: $(STAMPS)/synth.sha build/platform/asap7.manifest

@@ -610,6 +610,7 @@ module asana_book_tb;
   int stimulus_rows[$];
   bit stimulus_safe = 1'b0;
   int size_high = 1000;
+  bit full_range = 1'b0;
   int spread = 40;
   int base_low = 1000;
   int base_high = 60000;
@@ -633,6 +634,40 @@ module asana_book_tb;
 
   function automatic void send(int series, int side, int op, int price, int size_delta, int count_delta);
     update_queue.push_back(update(series, side, op, price, size_delta, count_delta));
+  endfunction
+
+  // Every bit length from 1 to 23 is equally likely, so stored sizes reach
+  // bits 19 to 23 through sums and saturation
+  function automatic int draw_size();
+    int width;
+    if (!full_range) return pick(1, size_high);
+    width = pick(1, 23);
+    return pick(1 << (width - 1), (1 << width) - 1);
+  endfunction
+
+  function automatic int draw_change(int percent_up, int low);
+    if (chance(percent_up)) return draw_size();
+    return -pick(1, low < (1 << 23) ? low : 1 << 23);
+  endfunction
+
+  // Half uniform over the whole field. One add carries at most 2**23 - 1 and a
+  // count of 127, so a larger level is sent as an add and a modify on top.
+  function automatic int draw_full_size();
+    return chance(50) ? pick(1, SIZE_MAX) : draw_size();
+  endfunction
+
+  function automatic int draw_full_count();
+    return chance(50) ? pick(0, COUNT_MAX) : pick(0, 20);
+  endfunction
+
+  function automatic void send_level(int series, int side, int price, int size, int count);
+    int first_size;
+    int first_count;
+    first_size = size < (1 << 23) ? size : (1 << 23) - 1;
+    first_count = count < 127 ? count : 127;
+    send(series, side, OP_ADD, price, first_size, first_count);
+    if (size > first_size || count > first_count)
+      send(series, side, OP_MODIFY, price, size - first_size, count - first_count);
   endfunction
 
   function automatic int weighted_kind();
@@ -688,14 +723,14 @@ module asana_book_tb;
     side = row & 1;
     anchor = book.anchor[row];
     count = book.levels_in_window(row);
-    size_delta = pick(1, size_high);
-    count_delta = pick(-2, 4);
+    size_delta = draw_size();
+    count_delta = full_range ? pick(-128, 127) : pick(-2, 4);
 
     // Reuse of the last price makes same-level pairs
     if (last_price >= 0 && burst_length > 0 && chance(burst_reuse) && kind != KIND_MALFORMED) begin
       price = last_price;
       op = pick(0, 2);
-      if (op == OP_MODIFY) size_delta = pick(-size_high / 4, size_high);
+      if (op == OP_MODIFY) size_delta = full_range ? draw_change(70, 1 << 23) : pick(-size_high / 4, size_high);
       return update(series, side, op, price, size_delta, count_delta);
     end
 
@@ -717,8 +752,9 @@ module asana_book_tb;
         else begin
           op = OP_MODIFY;
           if (stimulus_safe) size_delta = pick(-(size - 1), size_high / 4);
+          else if (full_range) size_delta = draw_change(60, size + 3);
           else size_delta = pick(-size - 3, size_high / 4);
-          count_delta = pick(-3, 3);
+          count_delta = full_range ? pick(-128, 127) : pick(-3, 3);
         end
       end
 
@@ -733,7 +769,8 @@ module asana_book_tb;
         index = pick(0, book.levels_in_pool(row) - 1);
         price = book.pool_price(row, index);
         op = kind == KIND_DELETE_POOL ? OP_DELETE : OP_MODIFY;
-        if (op == OP_MODIFY) size_delta = pick(-size_high / 4, size_high / 4);
+        if (op == OP_MODIFY)
+          size_delta = full_range ? draw_change(50, 1 << 23) : pick(-size_high / 4, size_high / 4);
       end
 
       KIND_ADD_BEST: begin
@@ -1147,6 +1184,7 @@ module asana_book_tb;
   function automatic realtime test_budget(string name);
     case (name)
       "workload": return 40000.0;
+      "random": return 400000.0;
       default: return 100000.0;
     endcase
   endfunction
@@ -1394,6 +1432,55 @@ module asana_book_tb;
     end
   endtask
 
+  // Pool on every row. Row r holds one window level and r mod 5 pool levels, so
+  // neighbouring rows of a used-map group always differ, and prices and sizes
+  // cover the full 24-bit range. The rows are then probed, emptied onto their
+  // pools and cleared, each pass in another order.
+  task automatic pool_sweep();
+    int base[ROWS];
+    int order[ROWS];
+    int anchor;
+    int price;
+    int levels;
+    int row;
+    full_range = 1'b1;
+    for (int r = 0; r < ROWS; r++) clear_row(r);
+
+    // Fill
+    for (int r = 0; r < ROWS; r++) begin
+      base[r] = pick(64, PRICE_MAX - 64);
+      send_level(r >> 1, r & 1, base[r], draw_full_size(), draw_full_count());
+      wait_sent();
+      anchor = hypothesis[0].anchor[r];
+      levels = r % 5;
+      for (int i = 0; i < levels; i++) begin
+        price = r[1] ? i : levels - 1 - i;
+        price = r[0] ? anchor + WINDOW + 3 * price : anchor - 1 - 3 * price;
+        send_level(r >> 1, r & 1, price, draw_full_size(), draw_full_count());
+      end
+    end
+    wait_sent();
+
+    // Probe the window, modify a pool level, fall back, clear
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int r = 0; r < ROWS; r++) order[r] = (r * (2 * pass + 3) + 7 * pass) % ROWS;
+      for (int i = 0; i < ROWS; i++) begin
+        row = order[i];
+        levels = hypothesis[0].levels_in_pool(row);
+        case (pass)
+          0: send(row >> 1, row & 1, OP_MODIFY, base[row], draw_size(), pick(-8, 8));
+          1: if (levels != 0)
+            send(row >> 1, row & 1, OP_MODIFY, hypothesis[0].pool_price(row, pick(0, levels - 1)), pick(0, 99),
+                 pick(-8, 8));
+          2: send(row >> 1, row & 1, OP_DELETE, base[row], 0, 0);
+          default: clear_row(row);
+        endcase
+      end
+      wait_sent();
+    end
+    full_range = 1'b0;
+  endtask
+
   // Pool full, displacement, drops, recall, pool modify and delete
   task automatic test_pool();
     ready_mode = 0;
@@ -1448,6 +1535,8 @@ module asana_book_tb;
     for (int i = 1; i <= 6; i++) send(11, 1, OP_ADD, 500 + 31 + 3 * i, i, 1);
     send(11, 1, OP_DELETE, 500, 0, 0);
     wait_sent();
+
+    pool_sweep();
 
     // Pool-heavy traffic on a few series
     use_series(10, 13);
@@ -1968,34 +2057,26 @@ module asana_book_tb;
     end
   endtask
 
-  // Long seeded mix on a few series with register traffic
-  task automatic test_random();
-    int traffic_series;
-    int choice;
-    int series;
-    traffic_series = 2 + seed % 3;
-    use_series(0, traffic_series - 1);
-    set_weights(pick(10, 30), pick(5, 25), pick(5, 20), pick(5, 20), pick(2, 10), pick(2, 10), pick(5, 20),
-                pick(1, 8), pick(1, 6));
-    spread = pick(10, 60);
-    base_low = pick(0, PRICE_MAX - 100000);
-    base_high = base_low + pick(100, 90000);
-    ready_mode = 1;
-    ready_percent = pick(50, 95);
-    gap_low = 0;
-    gap_high = pick(0, 3);
-    burst_length = seed % 2 == 0 ? 6 : 0;
-    generate_left = 4000;
-    while (generate_left > 0 && errors == 0) begin
-      choice = pick(0, 9);
-      series = pick(0, traffic_series - 1);
-      case (choice)
+  // Long seeded mix over every series in turn, with register traffic alongside.
+  // Each series is filled at every window offset from a price band anywhere in
+  // the 24-bit range, then mixed, and mostly cleared best first, which publishes
+  // every level and falls back onto the pool.
+  int current_series = 0;
+  bit registers_running = 1'b0;
+
+  task automatic random_registers();
+    while (registers_running && errors == 0) begin
+      case (pick(0, 9))
         0, 1: reg_peek(16'h0010 + 16'(pick(0, COUNTERS - 1)));
-        2: reg_peek(config_address(series, pick(0, 1)));
-        3: reg_write(config_address(series, 1), random32());
-        4: reg_write(config_address(series, 0), (random32() & 32'hFFFF_FFE0) | (config_value[2 * series] & 32'h1F));
-        5: reg_write(config_address(pick(64, 127), pick(0, 1)), random32());
-        6: reg_peek(config_address(pick(64, 127), pick(0, 1)));
+        2: reg_peek(config_address(current_series, pick(0, 1)));
+        3: reg_write(config_address(current_series, 1), random32());
+        4: begin
+          while (host_busy) @(reg_sampled);
+          reg_write(config_address(current_series, 0),
+                    (random32() & 32'hFFFF_FFE0) | (config_value[2 * current_series] & 32'h1F));
+        end
+        5: reg_write(config_address(pick(0, 127), pick(0, 1)), random32());
+        6: reg_peek(config_address(pick(0, 127), pick(0, 1)));
         7: reg_peek(pick(0, 1) == 0 ? 16'h0000 : 16'h0001);
         8: reg_peek(16'(pick(0, 65535)) | 16'h2000);
         default: begin
@@ -2004,6 +2085,81 @@ module asana_book_tb;
         end
       endcase
     end
+  endtask
+
+  // Both windows of a series filled at every offset
+  task automatic fill_series(int series);
+    int row;
+    int first;
+    int anchor;
+    int price;
+    for (int side = 0; side < 2; side++) begin
+      row = 2 * series + side;
+      first = pick(base_low, base_high);
+      send_level(series, side, first, draw_full_size(), draw_full_count());
+      wait_sent();
+      anchor = hypothesis[0].anchor[row];
+      for (int offset = 0; offset < WINDOW; offset++) begin
+        price = anchor + offset;
+        if (price == first) continue;
+        send_level(series, side, price, draw_full_size(), draw_full_count());
+      end
+      wait_sent();
+    end
+  endtask
+
+  task automatic test_random();
+    int order[128];
+    int other;
+    int swap;
+    int series;
+    set_weights(pick(10, 30), pick(5, 25), pick(5, 20), pick(5, 20), pick(2, 10), pick(2, 10), pick(5, 20),
+                pick(1, 8), pick(1, 6));
+    spread = pick(10, 60);
+    ready_mode = 1;
+    ready_percent = pick(50, 95);
+    gap_low = 0;
+    gap_high = pick(0, 3);
+    burst_length = seed % 2 == 0 ? 6 : 0;
+    full_range = 1'b1;
+
+    // Series in a seeded order
+    foreach (order[i]) order[i] = i;
+    for (int i = 127; i > 0; i--) begin
+      other = pick(0, i);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+
+    registers_running = 1'b1;
+    fork
+      random_registers();
+    join_none
+    foreach (order[i]) begin
+      if (errors != 0) break;
+      series = order[i];
+      current_series = series;
+      reg_write(config_address(series, 0), (random32() & 32'hFFFF_FFE0) | 32'(pick(0, 31)));
+      case (pick(0, 7))
+        0: base_low = 0;
+        1: base_low = PRICE_MAX - 100;
+        default: base_low = pick(0, PRICE_MAX - 100);
+      endcase
+      base_high = base_low + 100;
+      fill_series(series);
+      use_series(series, series);
+      generate_left = pick(30, 90);
+      wait_sent();
+      if (chance(75)) begin
+        clear_row(2 * series);
+        clear_row(2 * series + 1);
+      end
+    end
+    registers_running = 1'b0;
+    wait_sent();
+    while (host_busy) @(reg_sampled);
+    full_range = 1'b0;
   endtask
 
   // Run control
