@@ -107,6 +107,7 @@ CI_TARGETS += check-withdrawn-selftest check-withdrawn early
 ci: $(CI_TARGETS) ci-signoff
 
 ci-signoff:
+	rm -rf build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/ci
 
 ci-targets:

@@ -650,8 +650,9 @@ module asana_book_tb;
     return -pick(1, low < (1 << 23) ? low : 1 << 23);
   endfunction
 
-  // Half uniform over the whole field. One add carries at most 2**23 - 1 and a
-  // count of 127, so a larger level is sent as an add and a modify on top.
+  // Half uniform over the whole field. One update carries at most 2**23 - 1 and
+  // a count of 127, so a larger level is sent as an add and a modify on top, and
+  // a count of 255 arrives as 254.
   function automatic int draw_full_size();
     return chance(50) ? pick(1, SIZE_MAX) : draw_size();
   endfunction
@@ -663,11 +664,12 @@ module asana_book_tb;
   function automatic void send_level(int series, int side, int price, int size, int count);
     int first_size;
     int first_count;
+    int rest_count;
     first_size = size < (1 << 23) ? size : (1 << 23) - 1;
     first_count = count < 127 ? count : 127;
+    rest_count = count - first_count < 127 ? count - first_count : 127;
     send(series, side, OP_ADD, price, first_size, first_count);
-    if (size > first_size || count > first_count)
-      send(series, side, OP_MODIFY, price, size - first_size, count - first_count);
+    if (size > first_size || rest_count > 0) send(series, side, OP_MODIFY, price, size - first_size, rest_count);
   endfunction
 
   function automatic int weighted_kind();
@@ -1433,9 +1435,9 @@ module asana_book_tb;
   endtask
 
   // Pool on every row. Row r holds one window level and r mod 5 pool levels, so
-  // neighbouring rows of a used-map group always differ, and prices and sizes
-  // cover the full 24-bit range. The rows are then probed, emptied onto their
-  // pools and cleared, each pass in another order.
+  // neighbouring rows of a used-map group always differ, and prices, sizes and
+  // counts cover their full range. Each later pass visits the rows in another
+  // order.
   task automatic pool_sweep();
     int base[ROWS];
     int order[ROWS];
