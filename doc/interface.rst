@@ -275,7 +275,9 @@ first read after a register port reset.
      - RW
      - stored only, reset 0
 
-Counters are 32 bits wide and wrap. Core reset and ``CLEAR`` zero them. The
+Counters are 32 bits wide and wrap. A read returns the value that the register
+held at some cycle between the request being taken at the port and ``reg_ack``
+rising. Core reset and ``CLEAR`` zero them. The
 configuration rows of both sides of a series are shared.
 
 Meeting requests
