@@ -31,7 +31,7 @@ Port               Dir  Clock        Use
 ``reg_we``         in   ``reg_clk``  write when high, read when low
 ``reg_addr[16]``   in   ``reg_clk``  word address
 ``reg_wdata[32]``  in   ``reg_clk``  write data
-``reg_rdata[32]``  out  ``reg_clk``  read data, valid while ``reg_ack`` is high
+``reg_rdata[32]``  out  ``reg_clk``  read data of a read, valid while ``reg_ack`` is high
 ``scan_en``        in                shift enable, low in functional mode
 ``scan_in[9]``     in                chain inputs, 0 to 7 on ``clk``, 8 on ``reg_clk``
 ``scan_out[9]``    out               chain outputs, same order

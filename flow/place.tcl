@@ -179,7 +179,7 @@ if {$part eq "global"} {
     foreach group [split_loads $loads $enable_fanout] {
       set name scan_enable_${level}_$index
       set buffer [odb::dbInst_create $block $enable_buffer $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach iterm $group {

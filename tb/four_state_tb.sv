@@ -62,8 +62,8 @@ module four_state_tb;
 
   // Monitors
   // Outputs are sampled at each edge of their own clock, before the edge
-  // changes them. reg_rdata is judged only on reads, because the interface
-  // leaves it undefined after a write until the first read.
+  // changes them. reg_rdata is judged only on reads, because after a port
+  // reset it stays undefined through writes until the first read.
   bit checking = 1'b0;
   bit reading = 1'b0;
   int errors = 0;
@@ -200,7 +200,7 @@ module four_state_tb;
     $display("FIGURE four_state_records %0d of %0d", records, UPDATES);
     $display("FIGURE four_state_reads %0d", reads);
     $display("FIGURE four_state_unknowns %0d", errors);
-    if (records != UPDATES) $display("UNKNOWN only %0d of %0d records arrived", records, UPDATES);
+    if (records != UPDATES) $display("MISSING only %0d of %0d records arrived", records, UPDATES);
     if (errors == 0 && records == UPDATES && reads == 3) $display("FOUR_STATE PASS");
     else $display("FOUR_STATE FAIL");
     $finish;
