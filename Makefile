@@ -113,3 +113,6 @@ ci-signoff:
 ci-targets:
 	@echo $(CI_TARGETS) ci-signoff
 -include flow/checks.mk
+
+# Four-state simulation of the RTL in CI too; it takes seconds
+CI_TARGETS += check-four-state check-four-state-selftest

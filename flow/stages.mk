@@ -93,3 +93,4 @@ check-floorplan-selftest: $(LAYOUT)/3_2_place_dp.odb
 WITHDRAWN_CHECKED += $(LAYOUT)/3_2_place_dp.odb
 EARLY_DATABASE := $(LAYOUT)/3_2_place_dp.odb
 CI_TARGETS += check-floorplan-global check-floorplan-selftest
+-include flow/finish.mk

@@ -14,6 +14,7 @@ module asana_book_tb;
   localparam int SWEEP_LIMIT = SWEEP_ROWS + 48;
   localparam int LATENCY_LIMIT = 9;
   localparam int STALL_LIMIT = 8;
+  localparam int REPLAY_LIMIT = 14;
   localparam int QUIET_EDGES = 16;
   localparam int ACK_LIMIT = 120;
   localparam int RELEASE_LIMIT = 30;
@@ -83,6 +84,8 @@ module asana_book_tb;
   int latency_samples = 0;
   int worst_stall = 0;
   int stall_samples = 0;
+  int worst_replay = 0;
+  int replay_samples = 0;
   int interval_checks = 0;
   int accepted_total = 0;
   int records_total = 0;
@@ -206,6 +209,16 @@ module asana_book_tb;
   accepted_t accepted[$];
   int record_head = 0;
 
+  // Records kept for a directed case
+  typedef struct {
+    logic [255:0] data;
+    longint accept_edge;
+    longint show_edge;
+  } outcome_t;
+
+  bit collecting = 1'b0;
+  outcome_t outcomes[$];
+
   // Back-to-back pairs on one row
   int pair_seen[3][3];
   int accepts_after_recenter = 0;
@@ -318,8 +331,10 @@ module asana_book_tb;
       end
     end
 
-    // Handshake rules
+    // Ready at most every second cycle
     if (s_upd_ready && p_upd_ready) fail("upd_ready high in two consecutive cycles");
+
+    // Record handshake
     if (p_rec_valid && !p_take && rst_n && reset_edges == 0) begin
       if (!s_rec_valid) fail("rec_valid fell before the record was taken");
       else if (s_rec_data != p_rec_data) fail("rec_data changed while the record waited");
@@ -440,6 +455,7 @@ module asana_book_tb;
     end else hypothesis = kept;
     showing = 1'b0;
     records_total++;
+    if (collecting) outcomes.push_back('{data, accepted[record_head].accept_edge, accepted[record_head].show_edge});
     accepted[record_head].seen = 1'b1;
     accepted[record_head].recentered = data[10];
     record_head++;
@@ -538,6 +554,15 @@ module asana_book_tb;
         latency_samples++;
         if (latency > worst_latency) worst_latency = int'(latency);
         if (latency > LATENCY_LIMIT) fail($sformatf("record latency of %0d cycles", latency));
+      end
+
+      // Record of the update after a re-center
+      if (k >= 1 && accepted[k - 1].seen && accepted[k - 1].recentered && !accepted[k].recentered &&
+          accepted[k].show_edge >= 0 && accepted[k].ready_low_at_show < accepted[k - 1].accept_edge - QUIET_EDGES) begin
+        latency = accepted[k].show_edge - accepted[k].accept_edge;
+        replay_samples++;
+        if (latency > worst_replay) worst_replay = int'(latency);
+        if (latency > REPLAY_LIMIT) fail($sformatf("record of a replayed update %0d cycles after its accept", latency));
       end
     end
 
@@ -853,6 +878,7 @@ module asana_book_tb;
   logic [31:0] q_rdata = '0;
   int ack_wait = 0;
   int release_wait = 0;
+  int ack_rises = 0;
 
   bit txn_active = 1'b0;
   bit txn_we = 1'b0;
@@ -892,6 +918,7 @@ module asana_book_tb;
       if (reg_reset_edges >= CLOSE_EDGE && r_ack) fail("reg_ack high while the register reset closes the port");
 
       if (r_ack && !q_ack) begin
+        ack_rises++;
         if (!r_req) fail("reg_ack rose while reg_req was low");
         else if (!txn_active || txn_acked) fail("reg_ack rose with no request outstanding");
         else complete_transfer();
@@ -1025,6 +1052,7 @@ module asana_book_tb;
   bit host_drops_on_reset = 1'b0;
   bit host_busy = 1'b0;
   int host_hold = 0;
+  int host_hold_low = 0;
 
   task automatic reg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
@@ -1086,7 +1114,7 @@ module asana_book_tb;
 
       // The host may keep reg_req high a while after reg_ack rises
       restart = 1'b0;
-      repeat (pick(0, host_hold)) begin
+      repeat (pick(host_hold_low, host_hold)) begin
         @(reg_sampled);
         if (reg_reset_edges >= CLOSE_EDGE) break;
       end
@@ -1181,11 +1209,91 @@ module asana_book_tb;
     #(offset_ns);
   endtask
 
+  // Directed cases
+  // A case starts with the pipeline and the FIFO empty. Its first update is
+  // taken whenever ingress is ready, and that edge is cycle 0 for the others.
+
+  longint case_cycles[$];
+
+  task automatic case_begin();
+    quiesce();
+    outcomes.delete();
+    case_cycles.delete();
+    collecting = 1'b1;
+  endtask
+
+  task automatic case_end();
+    quiesce();
+    collecting = 1'b0;
+  endtask
+
+  // Offers a word for the edge target and returns the edge that took it
+  task automatic offer_at(logic [127:0] word, longint target, output longint taken);
+    int waited;
+    while (edge_count < target - 1) @(core_sampled);
+    update_queue.push_back(word);
+    taken = -1;
+    waited = 0;
+    while (taken < 0 && waited < RECORD_LIMIT) begin
+      @(core_sampled);
+      waited++;
+      if (accept_fired && s_upd_data == word) taken = edge_count;
+    end
+    if (taken < 0) fail($sformatf("directed update %0d was never taken", word[87:72]));
+  endtask
+
+  // Each word is offered at its cycle and must be taken exactly then. A cycle
+  // of -1 offers the word right behind the one before, with upd_valid held.
+  task automatic play(string name, logic [127:0] words[$], int at[$]);
+    longint base;
+    longint taken;
+    case_begin();
+    base = 0;
+    foreach (words[i]) begin
+      if (i == 0) offer_at(words[i], edge_count + 1, taken);
+      else if (at[i] < 0) offer_at(words[i], edge_count + 1, taken);
+      else offer_at(words[i], base + at[i], taken);
+      if (i == 0) base = taken;
+      case_cycles.push_back(taken - base);
+      if (i != 0 && at[i] >= 0 && taken - base != at[i])
+        fail($sformatf("%s: update %0d taken at cycle %0d, offered for cycle %0d", name, i, taken - base, at[i]));
+    end
+    case_end();
+    if (outcomes.size() != words.size())
+      fail($sformatf("%s: %0d records for %0d updates", name, outcomes.size(), words.size()));
+  endtask
+
+  // Record as the interface gives it, levels listed as price, size, count
+  function automatic logic [255:0] spec_record(logic [127:0] word, int result, bit recentered, int levels[$]);
+    logic [255:0] out;
+    out = '0;
+    out[7:0] = word[7:0];
+    out[9:8] = result[1:0];
+    out[10] = recentered;
+    out[31:16] = word[87:72];
+    for (int i = 0; i < levels.size() / 3; i++) begin
+      out[32 + 56 * i +: 24] = levels[3 * i][23:0];
+      out[56 + 56 * i +: 24] = levels[3 * i + 1][23:0];
+      out[80 + 56 * i +: 8] = levels[3 * i + 2][7:0];
+    end
+    return out;
+  endfunction
+
+  function automatic void expect_record(string name, int index, logic [127:0] word, bit recentered, int levels[$]);
+    logic [255:0] want;
+    want = spec_record(word, RESULT_APPLIED, recentered, levels);
+    if (index >= outcomes.size()) fail($sformatf("%s: no record %0d", name, index));
+    else if (outcomes[index].data != want)
+      fail($sformatf("%s: record %0d\n  got  %s\n  want %s", name, index, record_text(outcomes[index].data),
+                     record_text(want)));
+  endfunction
+
   // Tests
 
   function automatic realtime test_budget(string name);
     case (name)
       "workload": return 40000.0;
+      "reset_core": return 200000.0;
       "random": return 400000.0;
       default: return 100000.0;
     endcase
@@ -1293,11 +1401,47 @@ module asana_book_tb;
     stimulus_safe = 1'b0;
   endtask
 
+  // Replay cases on the bid side of series 5 with headroom 8
+  task automatic replay_cases();
+    logic [127:0] words[$];
+    longint latency;
+
+    // Replayed add sees the re-centered side, then the stall ends in time
+    repeat (2) words.push_back(update(5, 0, OP_ADD, 1000, 1, 1));
+    words.push_back(update(5, 0, OP_ADD, 1001, 1, 1));
+    play("replay of a first add", words, '{0, 2, -1});
+    expect_record("replay of a first add", 0, words[0], 1'b1, '{1000, 1, 1});
+    expect_record("replay of a first add", 1, words[1], 1'b0, '{1000, 2, 2});
+    expect_record("replay of a first add", 2, words[2], 1'b0, '{1001, 1, 1, 1000, 2, 2});
+    if (case_cycles.size() == 3) begin
+      $display("NOTE update after a replay taken at cycle %0d", case_cycles[2]);
+      if (case_cycles[2] - 4 > STALL_LIMIT)
+        fail($sformatf("update after a replay taken at cycle %0d, a stall of %0d", case_cycles[2], case_cycles[2] - 4));
+    end
+    clear_row(10);
+
+    // Replayed add beyond the best end re-centers again
+    // Its own re-center takes it out of the bound for a plain replay, so its
+    // record latency is only reported.
+    words.delete();
+    words.push_back(update(5, 0, OP_ADD, 1000, 1, 1));
+    words.push_back(update(5, 0, OP_ADD, 1010, 1, 1));
+    play("replay beyond the best end", words, '{0, 2});
+    expect_record("replay beyond the best end", 0, words[0], 1'b1, '{1000, 1, 1});
+    expect_record("replay beyond the best end", 1, words[1], 1'b1, '{1010, 1, 1, 1000, 1, 1});
+    if (outcomes.size() == 2) begin
+      latency = outcomes[1].show_edge - outcomes[1].accept_edge;
+      $display("NOTE replayed update that re-centers again: record %0d cycles after its accept", latency);
+    end
+    clear_row(10);
+  endtask
+
   // Re-center storms, first adds, clamps at both ends of the price range
   task automatic test_recenter();
     int headroom_list[16] = '{0, 1, 2, 7, 8, 9, 15, 16, 23, 30, 31, 4, 12, 20, 27, 3};
     int top;
     ready_mode = 0;
+    replay_cases();
 
     // Headroom through the register port
     for (int s = 0; s < 16; s++) reg_write(config_address(s, 0), {random32()} & 32'hFFFF_FFE0 | headroom_list[s]);
@@ -1621,10 +1765,51 @@ module asana_book_tb;
     size_high = 1000;
   endtask
 
+  // Forwarding cases on the bid side of series 5 with headroom 8. The first add
+  // of each case re-centers the empty side onto the window 977 to 1008.
+  task automatic forward_cases();
+    logic [127:0] words[$];
+
+    // Same window level two cycles apart
+    repeat (3) words.push_back(update(5, 0, OP_ADD, 1000, 1, 1));
+    play("same level forward", words, '{0, 8, 10});
+    expect_record("same level forward", 0, words[0], 1'b1, '{1000, 1, 1});
+    expect_record("same level forward", 1, words[1], 1'b0, '{1000, 2, 2});
+    expect_record("same level forward", 2, words[2], 1'b0, '{1000, 3, 3});
+    clear_row(10);
+
+    // Same pool price two cycles apart
+    // The delete afterwards would leave a second slot of 950 behind.
+    words.delete();
+    words.push_back(update(5, 0, OP_ADD, 1000, 1, 1));
+    words.push_back(update(5, 0, OP_ADD, 950, 1, 1));
+    words.push_back(update(5, 0, OP_ADD, 950, 1, 1));
+    words.push_back(update(5, 0, OP_DELETE, 950, 0, 0));
+    play("pool slot forward", words, '{0, 8, 10, -1});
+    expect_record("pool slot forward", 0, words[0], 1'b1, '{1000, 1, 1});
+    expect_record("pool slot forward", 1, words[1], 1'b0, '{1000, 1, 1, 950, 1, 1});
+    expect_record("pool slot forward", 2, words[2], 1'b0, '{1000, 1, 1, 950, 2, 2});
+    expect_record("pool slot forward", 3, words[3], 1'b0, '{1000, 1, 1});
+    read_counters();
+    clear_row(10);
+
+    // No forwarding into the other side
+    words.delete();
+    words.push_back(update(5, 0, OP_ADD, 1000, 1, 1));
+    words.push_back(update(5, 0, OP_ADD, 950, 1, 1));
+    words.push_back(update(5, 1, OP_ADD, 1000, 1, 1));
+    play("other side", words, '{0, 8, 10});
+    expect_record("other side", 1, words[1], 1'b0, '{1000, 1, 1, 950, 1, 1});
+    expect_record("other side", 2, words[2], 1'b1, '{1000, 1, 1});
+    clear_row(10);
+    clear_row(11);
+  endtask
+
   // Back-to-back updates on one row, two cycles apart
   task automatic test_forward();
     bit missing;
     ready_mode = 0;
+    forward_cases();
     use_series(20, 23);
     set_weights(20, 15, 15, 15, 8, 6, 18, 3, 2);
     spread = 20;
@@ -1652,11 +1837,42 @@ module asana_book_tb;
     if (accepts_after_recenter == 0) $display("NOTE no update was accepted two cycles after a re-center");
   endtask
 
+  // Four updates fill the record FIFO with rec_ready low, and their records
+  // leave in order once it rises
+  task automatic fifo_case();
+    logic [127:0] words[$];
+    int taken;
+    send(5, 0, OP_ADD, 1000, 1, 1);
+    case_begin();
+    ready_mode = 2;
+    cycles(2);
+    for (int i = 0; i < 8; i++) begin
+      words.push_back(update(5, 0, OP_ADD, 1001 + i, 1, 1));
+      update_queue.push_back(words[i]);
+    end
+    taken = 0;
+    repeat (100) begin
+      @(core_sampled);
+      if (accept_fired) taken++;
+      else if (taken >= 4 && s_upd_ready) fail("upd_ready high with four records owed and rec_ready low");
+    end
+    if (taken != 4) fail($sformatf("%0d updates taken with rec_ready low, expected 4", taken));
+    ready_mode = 0;
+    case_end();
+    if (outcomes.size() != 8) fail($sformatf("%0d records for 8 updates", outcomes.size()));
+    expect_record("full FIFO", 0, words[0], 1'b0, '{1001, 1, 1, 1000, 1, 1});
+    expect_record("full FIFO", 1, words[1], 1'b0, '{1002, 1, 1, 1001, 1, 1, 1000, 1, 1});
+    expect_record("full FIFO", 2, words[2], 1'b0, '{1003, 1, 1, 1002, 1, 1, 1001, 1, 1, 1000, 1, 1});
+    expect_record("full FIFO", 3, words[3], 1'b0, '{1004, 1, 1, 1003, 1, 1, 1002, 1, 1, 1001, 1, 1});
+    clear_row(10);
+  endtask
+
   // Record backpressure: FIFO full, ingress stops, idle, drain
   task automatic test_backpressure();
     int quiet;
     int waited;
     int earlier;
+    fifo_case();
     use_series(30, 37);
     set_weights(25, 20, 10, 10, 5, 5, 10, 5, 3);
     ready_mode = 0;
@@ -1943,6 +2159,85 @@ module asana_book_tb;
     reg_peek(16'h0001);
     generate_left = 100;
     wait_sent();
+    slow_host_resets();
+    acknowledged_write_resets();
+    answer_resets();
+  endtask
+
+  // A slow host reading while rst_n falls around the acknowledge. reg_ack must
+  // stay high until the host lowers reg_req, which it does 16 cycles later.
+  task automatic slow_host_resets();
+    realtime answer;
+    int target;
+    target = 80;
+    reg_write(config_address(target, 1), 32'h5A5A_0001);
+    reg_peek(config_address(target, 1));
+    answer = ack_time - txn_t_req;
+    host_hold_low = 16;
+    host_hold = 16;
+    for (int step = 0; step < 16; step++) begin
+      reg_write(config_address(target, 1), 32'h5A5A_0100 | 32'(step));
+      fork
+        reg_peek(config_address(target, 1));
+        begin
+          @(posedge reg_req);
+          #(answer - 20.0 + 2.5 * step);
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      wait_open();
+    end
+    host_hold_low = 0;
+    host_hold = 3;
+  endtask
+
+  // A core reset while reg_ack of a CONFIG1 write is high. The sweep then
+  // leaves the reset value 0.
+  task automatic acknowledged_write_resets();
+    logic [31:0] seen;
+    int target;
+    target = 82;
+    host_hold_low = 16;
+    host_hold = 16;
+    for (int trial = 0; trial < 3; trial++) begin
+      fork
+        reg_write(config_address(target, 1), 32'hC0FF_EE00 | 32'(trial + 1));
+        begin
+          @(posedge reg_req);
+          while (!r_ack) @(reg_sampled);
+          #(REG_DRIVE_NS + 30.0 * trial);
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      wait_open();
+      reg_access(1'b0, config_address(target, 1), '0, seen);
+      if (seen != 32'd0) fail($sformatf("CONFIG1[%0d] read %08h after a core reset, expected 0", target, seen));
+      reg_peek(config_address(target, 0));
+    end
+    host_hold_low = 0;
+    host_hold = 3;
+  endtask
+
+  // A read of CONFIG0 holding 5 with rst_n falling in each core cycle around
+  // the core's answer. It returns 5, or 8 when served again after the sweep.
+  task automatic answer_resets();
+    logic [31:0] seen;
+    int target;
+    target = 84;
+    for (int step = 0; step < 40; step++) begin
+      reg_write(config_address(target, 0), 32'd5);
+      fork
+        reg_access(1'b0, config_address(target, 0), '0, seen);
+        begin
+          @(posedge reg_req);
+          #(real'(step) * period_ns);
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      if (seen != 32'd5 && seen != CONFIG0_RESET)
+        fail($sformatf("CONFIG0[%0d] read %08h with a core reset at cycle %0d, expected 5 or 8", target, seen, step));
+      wait_open();
+    end
   endtask
 
   // Register port reset alone, at every phase of read and write transfers
@@ -1995,6 +2290,75 @@ module asana_book_tb;
     reg_write(16'h0001, 32'h0000_0000);
     cycles(100);
     generate_left = 0;
+    word_write_resets();
+    held_request_resets();
+  endtask
+
+  // A register reset in each reg_clk cycle of a CONFIG0 write, from the rise of
+  // reg_req to the fall of reg_ack. The host drops reg_req at the reset.
+  task automatic word_write_resets();
+    logic [31:0] earlier_value;
+    logic [31:0] value;
+    logic [31:0] seen;
+    int target;
+    target = 90;
+    for (int s = target - 1; s <= target + 1; s++) begin
+      reg_write(config_address(s, 0), 32'h3C00_0008 | (32'(s) << 8));
+      reg_write(config_address(s, 1), 32'hA500_0000 | 32'(s));
+    end
+    host_drops_on_reset = 1'b1;
+    for (int offset = 0; offset < 12; offset++) begin
+      earlier_value = config_value[2 * target];
+      value = ~earlier_value;
+      fork
+        reg_write(config_address(target, 0), value);
+        begin
+          @(posedge reg_req);
+          #(10.0 * offset + 4.0);
+          reg_reset_pulse(RESET_NS);
+        end
+      join
+      reg_access(1'b0, config_address(target, 0), '0, seen);
+      if (seen != earlier_value && seen != value)
+        fail($sformatf("CONFIG0[%0d] read %08h after a reset in write cycle %0d, expected %08h or %08h", target, seen,
+                       offset, earlier_value, value));
+      reg_peek(config_address(target, 1));
+      reg_peek(config_address(target - 1, 0));
+      reg_peek(config_address(target - 1, 1));
+      reg_peek(config_address(target + 1, 0));
+      reg_peek(config_address(target + 1, 1));
+    end
+    host_drops_on_reset = 1'b0;
+  endtask
+
+  // A register reset just after the core took a write, with reg_req held high
+  // through it, gives one acknowledge. A write to the other word follows.
+  task automatic held_request_resets();
+    logic [31:0] first;
+    logic [31:0] other;
+    logic [31:0] seen;
+    int rises;
+    int target;
+    target = 92;
+    for (int trial = 0; trial < 4; trial++) begin
+      first = random32();
+      other = random32();
+      rises = ack_rises;
+      fork
+        reg_write(config_address(target, 0), first);
+        begin
+          @(posedge reg_req);
+          #(12.0 + 2.0 * trial);
+          reg_reset_pulse(RESET_NS);
+        end
+      join
+      if (ack_rises - rises != 1) fail($sformatf("%0d acknowledges for one held request", ack_rises - rises));
+      reg_write(config_address(target, 1), other);
+      reg_access(1'b0, config_address(target, 0), '0, seen);
+      if (seen != first) fail($sformatf("CONFIG0[%0d] read %08h, expected %08h", target, seen, first));
+      reg_access(1'b0, config_address(target, 1), '0, seen);
+      if (seen != other) fail($sformatf("CONFIG1[%0d] read %08h, expected %08h", target, seen, other));
+    end
   endtask
 
   // Both resets, together and overlapping in both orders
@@ -2184,6 +2548,7 @@ module asana_book_tb;
              accepted_total, records_total, core_resets - 1, branches, reads_checked);
     $display("NOTE %0d updates judged for latency, %0d re-center stalls, %0d intervals, end at %0.0f ns",
              latency_samples, stall_samples, interval_checks, $realtime);
+    $display("NOTE %0d updates after a re-center, worst record latency %0d cycles", replay_samples, worst_replay);
     if (latency_samples == 0) fail("no update qualified for the latency figure");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
