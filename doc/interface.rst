@@ -183,12 +183,14 @@ A re-center holds ``upd_ready`` low. The update accepted right after a
 re-centering update is already taken when the re-center is found, and is replayed
 inside the block. With ``upd_valid`` and ``rec_ready`` held high, the accept after
 that one comes at most 8 cycles later than it would have with no re-center. The
-replayed update's record is offered up to 14 cycles after its accept, and the
-nine-cycle bound above does not apply to it.
+replayed update's record is offered up to 14 cycles after its accept when it
+does not re-center itself. The nine-cycle bound above does not apply to it, and
+no latency bound applies to an update that re-centers.
 
 ``upd_ready`` is high only when the four-entry record FIFO can take the records
 of every update in flight and one more, so ``rec_ready`` low for long enough stops
-ingress and never loses a record.
+ingress and never loses a record. With ``rec_ready`` held low from an empty
+block, exactly four updates are taken.
 
 Register port
 -------------

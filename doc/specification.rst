@@ -817,9 +817,10 @@ The models settled these points, which the design follows.
 * A window emptied by a modify or delete is found after the modify in S3, and
   the younger update is discarded in the same way as for an add.
 * Around a re-center, accept slots are at most 8 cycles apart, which is 6 beyond
-  the normal cadence. The replayed update's record comes 12 cycles after its
-  accept, or 14 if it re-centers itself. The nine-cycle latency bound does not
-  cover it.
+  the normal cadence. In the model the replayed update's record comes 12
+  cycles after its accept, or 14 if it re-centers itself. The RTL gives 12 and
+  17 cycles (testbench run recenter), because its sequencer writes back at
+  cycle 8. The nine-cycle latency bound does not cover these updates.
 * ``upd_ready`` counts as in flight every update from S1 to S5, a re-centering
   update until its record is written, and a pending replay. With ``rec_ready``
   low exactly four updates are accepted.
