@@ -1,0 +1,159 @@
+# Scan, clock tree, routing, GDS and hand-off views
+
+ROUTE_THREADS := 8
+VIEWS := build/views
+KLAYOUT_WORK := $(LAYOUT)/klayout
+CHECK_TIMEOUT := 1800
+
+# Content stamps
+$(STAMPS)/scan.sha: $(STAMPS)/place.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/place.sha flow/scan.tcl)
+
+$(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/scan.sha flow/cts.tcl)
+
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/cts.sha flow/route.tcl)
+
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/grt.sha)
+
+$(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/route.sha flow/finish.tcl)
+
+$(STAMPS)/gds.sha: $(STAMPS)/finish.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/finish.sha,$(FLOW_HOME),&& klayout -v)
+
+$(STAMPS)/views.sha: $(STAMPS)/finish.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/finish.sha flow/views.tcl)
+
+# Stages
+$(LAYOUT)/3_3_scan.odb: $(STAMPS)/scan.sha | $(LAYOUT)/3_place.odb
+	$(call layout_run,flow/scan.tcl,3_3_scan)
+	grep -E "^Scan chain|^worst slack|^tns" $(LAYOUT_LOGS)/3_3_scan.log
+
+$(LAYOUT)/scan_chains.txt $(LAYOUT)/3_3_scan.v: $(LAYOUT)/3_3_scan.odb ;
+
+$(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sha | $(LAYOUT)/3_3_scan.odb
+	$(call layout_run,flow/cts.tcl,4_cts)
+	grep -E "^Step|^  (clk|reg_clk) |^Clock .* pass|^worst slack|^tns|^Design area" $(LAYOUT_LOGS)/4_cts.log
+
+# Routing runs on eight threads.
+$(LAYOUT)/5_1_grt.odb $(LAYOUT)/5_2_route.odb: OPENROAD_RUN = openroad -exit -no_init -threads $(ROUTE_THREADS)
+
+$(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sha | $(LAYOUT)/4_cts.odb
+	$(call layout_run,flow/route.tcl,5_1_grt,ROUTE_PART=global)
+	grep -E "^Step|GRT-0096|^Timing after|^Corner|^worst slack|^tns|^Design area" $(LAYOUT_LOGS)/5_1_grt.log
+
+$(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sha | $(LAYOUT)/5_1_grt.odb
+	$(call layout_run,flow/route.tcl,5_2_route,ROUTE_PART=detail)
+	grep -E "^Entry|^Step|^Routing violations" $(LAYOUT_LOGS)/5_2_route.log
+
+$(LAYOUT)/final.odb: $(STAMPS)/finish.sha | $(LAYOUT)/5_2_route.odb
+	$(call layout_run,flow/finish.tcl,6_finish)
+	grep -E "^Cells|^Design area|^Corner|^worst slack|^tns" $(LAYOUT_LOGS)/6_finish.log
+
+$(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.spef: $(LAYOUT)/final.odb ;
+
+# GDS
+#
+# The flow's KLayout streaming merges the DEF with the cell GDS through the
+# platform copy's layer map. Its technology file names the LEFs relative to
+# the DEF's folder, or the vias are lost with only a warning.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(LAYOUT)/final.gds: $(STAMPS)/gds.sha | $(LAYOUT)/final.def
+	mkdir -p $(KLAYOUT_WORK) $(LAYOUT_LOGS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(KLAYOUT_WORK)/asap7.lyt \
+	    --lef-files $(GDS_LEFS) --reference-dir $(LAYOUT)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
+	    -rd in_def=$(LAYOUT)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(KLAYOUT_WORK)/asap7.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_LOGS)/6_gds.log 2>&1 || \
+	    { tail -30 $(LAYOUT_LOGS)/6_gds.log; rm -f $@; exit 1; }
+	! grep -E "^\[ERROR\]" $(LAYOUT_LOGS)/6_gds.log
+
+.PHONY: scan cts grt route finish gds
+scan: $(LAYOUT)/3_3_scan.odb
+cts: $(LAYOUT)/4_cts.odb
+grt: $(LAYOUT)/5_1_grt.odb
+route: $(LAYOUT)/5_2_route.odb
+finish: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
+
+# Hand-off views
+#
+# Each Liberty view comes from a session with its corner alone.
+$(VIEWS)/$(DESIGN)_slow.lib: $(STAMPS)/views.sha | $(LAYOUT)/final.odb
+	$(call layout_run,flow/views.tcl,views_slow,VIEW_PART=timing VIEW_CORNER=slow VIEW_MODE=func)
+
+$(VIEWS)/$(DESIGN)_fast.lib: $(STAMPS)/views.sha | $(LAYOUT)/final.odb
+	$(call layout_run,flow/views.tcl,views_fast,VIEW_PART=timing VIEW_CORNER=fast VIEW_MODE=func)
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/views.sha | $(LAYOUT)/final.odb
+	$(call layout_run,flow/views.tcl,views_func,VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=func)
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha | $(LAYOUT)/final.odb
+	$(call layout_run,flow/views.tcl,views_shift,VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=shift)
+
+$(VIEWS)/$(DESIGN)_slow.spef: $(VIEWS)/$(DESIGN)_slow.lib ;
+$(VIEWS)/$(DESIGN)_fast.spef: $(VIEWS)/$(DESIGN)_fast.lib ;
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN)_func.sdc ;
+
+$(VIEWS)/$(DESIGN).gds: $(LAYOUT)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+VIEW_FILES := $(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+    $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+    $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+# Clock tree check
+#
+# One session for each corner and mode, each bounded in time. A session
+# that fails, hangs or prints no result row fails the check.
+CLOCK_CHECK_DB ?= $(LAYOUT)/final.odb
+CLOCK_CHECK_SETTINGS ?=
+
+.PHONY: check-clock-tree check-clock-tree-selftest
+check-clock-tree: $(CLOCK_CHECK_DB)
+	@mkdir -p $(LAYOUT_LOGS)
+	@failed=0; for corner in slow fast; do for mode in func shift; do \
+	    log=$(LAYOUT_LOGS)/check_clock_tree_$${corner}_$${mode}.log; \
+	    env $(LAYOUT_SETTINGS) CHECK_DB=$(CURDIR)/$(CLOCK_CHECK_DB) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	        $(CLOCK_CHECK_SETTINGS) timeout $(CHECK_TIMEOUT) $(OPENROAD_RUN) scripts/check_clock_tree.tcl > $$log 2>&1 \
+	        || failed=1; \
+	    grep -q "^Clock tree check: pass" $$log || failed=1; \
+	    grep -E "^(clk|reg_clk) |^FAIL|^Clock-path slew|^Clock tree check" $$log \
+	        || { tail -5 $$log; failed=1; }; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "Clock tree check failed"; exit 1; fi; \
+	echo "Clock tree check passed"
+
+# The check must fail when the limits are cut to 1 ps.
+check-clock-tree-selftest: $(CLOCK_CHECK_DB)
+	@if $(MAKE) --no-print-directory check-clock-tree CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) \
+	    CLOCK_CHECK_SETTINGS="SKEW_LIMIT=1 INSERTION_LIMIT=1 CLOCK_SLEW_LIMIT=1" \
+	    > $(LAYOUT_LOGS)/check_clock_tree_selftest.log 2>&1; then \
+	    cat $(LAYOUT_LOGS)/check_clock_tree_selftest.log; echo "check_clock_tree passed limits of 1 ps"; exit 1; fi
+	@grep -q "^FAIL clk insertion" $(LAYOUT_LOGS)/check_clock_tree_selftest.log && \
+	    grep -q "^FAIL clk register skew" $(LAYOUT_LOGS)/check_clock_tree_selftest.log && \
+	    grep -q "over the clock-path slew limit" $(LAYOUT_LOGS)/check_clock_tree_selftest.log || \
+	    { cat $(LAYOUT_LOGS)/check_clock_tree_selftest.log; echo "check_clock_tree failed for another reason"; exit 1; }
+	@grep -E "^FAIL" $(LAYOUT_LOGS)/check_clock_tree_selftest.log | head -6
+	@echo "check_clock_tree fails as it should"
+
+# Withdrawn memory shape in the final layout
+.PHONY: check-withdrawn-final
+check-withdrawn-final: $(LAYOUT)/final.odb $(LAYOUT)/final.v build/platform/asap7.manifest
+	tclsh scripts/check_withdrawn.tcl $(LAYOUT)/final.odb $(LAYOUT)/final.v
+
+# Sign-off inputs
+SIGNOFF_INPUTS += $(LAYOUT)/final.odb $(LAYOUT)/final.gds $(LAYOUT)/scan_chains.txt \
+    check-withdrawn-final check-clock-tree views

@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set part [flow_setting ROUTE_PART global]
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+set_thread_count 8
+
+set started [clock milliseconds]
+proc step_done {name} {
+  set now [clock milliseconds]
+  puts [format "Step %s took %.1f s" $name [expr {($now - $::started) / 1000.0}]]
+  set ::started $now
+}
+
+# Slow and fast corners
+define_corners slow fast
+source [platform_file liberty_suppressions.tcl]
+foreach file $liberty_files {
+  read_liberty -corner slow $file
+  read_liberty -corner fast [string map {_SS_ _FF_} $file]
+}
+if {$part eq "global"} {
+  read_db $results_dir/4_cts.odb
+} else {
+  read_db $results_dir/5_1_grt.odb
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+# Sign-off holds scan_en constant in both modes, so its paths to the scan
+# and gate enables are never timed for setup there. The flow leaves the port
+# free so that shift paths get hold repair, and drops only its setup paths.
+set_false_path -setup -from [get_ports scan_en]
+set_flow_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+proc report_routed_timing {title} {
+  puts "Timing after $title"
+  foreach corner {slow fast} {
+    puts [format "Corner %s: setup %.1f ps, hold %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  report_design_area
+}
+
+if {$part eq "global"} {
+  # Global route
+  set routing_adjustment 0.25
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  pin_access
+  global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+  step_done global_route
+  estimate_parasitics -global_routing
+  report_routed_timing "global route"
+
+  # Repair on global route parasitics
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt
+  step_done repair
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_routed_timing "repair at global route"
+
+  write_guides $results_dir/route.guide
+  write_db $results_dir/5_1_grt.odb
+
+  # Pictures
+  set supplies_hidden [list -display_option [list Nets/Power false] -display_option [list Nets/Ground false]]
+  save_image -resolution 0.25 {*}$supplies_hidden $results_dir/5_1_grt.png
+  save_image -resolution 0.25 {*}$supplies_hidden \
+    -display_option [list "Heat Maps/Routing Congestion" true] $results_dir/5_1_grt_congestion.png
+} else {
+  # Entry check
+  #
+  # Detailed routing takes most of the run, so it starts only from timing
+  # within reach of closure. Overflow already stops the global route.
+  estimate_parasitics -global_routing
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  puts [format "Entry: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+  set setup_floor -25.0
+  set hold_floor -5.0
+  if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
+    error "timing at global route is too far from closure to route"
+  }
+
+  # Detailed route
+  detailed_route -output_drc $reports_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  step_done detailed_route
+
+  set violations 0
+  set report [open $reports_dir/5_2_route_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+  puts "Routing violations: $violations"
+  if {$violations > 0} {
+    write_db $results_dir/5_2_route_violations.odb
+    error "$violations routing violations remain"
+  }
+  write_db $results_dir/5_2_route.odb
+}
