@@ -9,7 +9,10 @@ review of the corrected plan, and two of them (S2 and S4) replaced parts of the
 fixes of R11 and R2. The fixes are now part of the design specification and the
 interface specification.
 
-No test or run has been made yet, so all coverage in the last column is planned.
+The last column says what has been run. The twelve testbench runs pass on the
+RTL and catch every mutant of the default draw, and both Murphi models pass and
+fail on each rule taken out (specification, Model checking). Where a row still
+says planned, the run needs the final layout and has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - An add to an empty window re-centers on its own price (a start). The pool
        is empty whenever the window is empty, so no other price can be better.
      - bench run recenter (first adds of both sides from reset, a side cleared
-       and refilled below its old window), Murphi pipeline model invariants,
-       planned
+       and refilled below its old window), Murphi pipeline model invariants
    * - R2
      - Region clock gates block reset, synchronizers and the FIFO drain. With the
        feed idle the gates are shut during ``rst_n``, so the free map, FIFO
@@ -43,7 +45,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
        the lookahead valid bits stay on the ungated root.
      - bench runs reset_core (reset after a burst with the feed idle), registers
        (access after a long idle) and backpressure (FIFO full, idle, then
-       ``rec_ready``), project four-state simulation, planned
+       ``rec_ready``), project four-state simulation
    * - R3
      - Forwarding at S3 comes too late for S2 and the re-center sequencer.
        Update n-1 changes level 128 from size 10 to 15, and n, two cycles later
@@ -54,7 +56,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
        series state, pool entries, free-map view), so every later reader sees
        corrected data.
      - bench run forward (each pair of normal, pool and re-centering updates
-       two cycles apart), Murphi pipeline model, planned
+       two cycles apart), Murphi pipeline model
    * - R4
      - A full pool keeps the farthest levels. Bids: window holds 128, pool holds
        60, 55, 50, 45, and an add at 96 is dropped. Deleting 128 then re-centers
@@ -63,7 +65,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - The pool keeps the four nearest levels beyond the far end. A nearer add
        or eviction displaces the farthest, which is dropped and counted
        (``DROP_DISPLACED``, ``DROP_EVICTED``).
-     - bench run pool, planned
+     - bench run pool
    * - R5
      - An unmatched modify or an underflow creates a false level. A modify of
        -20 on an unoccupied slot wraps to 16,777,196, sets the occupancy bit and
@@ -73,7 +75,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
        free level starts from zero, size and count saturate, and a size taken
        to zero or below removes the level (below zero is counted in
        ``UNDERFLOWS``).
-     - bench run unmatched, planned
+     - bench run unmatched
    * - R6
      - The publisher never shows pool levels. Bids 128 and 120 in the window and
        95 and 90 in the pool give a record with two levels and two empty ones.
@@ -81,8 +83,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - Positions after the last window level are filled from the pool in price
        order. Pool levels always lie beyond the far end, so the two never
        interleave.
-     - bench runs pool and recenter (a record right after a large re-center),
-       planned
+     - bench runs pool and recenter (a record right after a large re-center)
    * - R7
      - Clock insertion from a south-edge clock port exceeds 350 ps. The farthest
        macro clock pin is 380 um from the south corridor, about 352 ps at SS
@@ -91,8 +92,9 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - ``clk`` enters at the middle of the west edge (about 330 um, 290 ps).
        Macro clock pins sit behind at most one gate level, and macro hold is met
        by delay cells with no clock offset.
-     - project clock-tree skew and insertion check, first clock tree (not yet
-       run), project floorplan check for the ``clk`` pin position, planned
+     - project floorplan check for the ``clk`` pin position (passes), project
+       clock-tree check on a trial routed layout (insertion 264.7 ps passes,
+       register skew 100.0 ps fails at 80 ps, runs/03)
    * - R8
      - The latency figure could not pass as defined. A replayed update behind a
        re-center gives its record 12 cycles after accept, and backpressure has
@@ -101,7 +103,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - ``latency_cycles`` covers only updates that met no re-center, replay or
        backpressure. The latency behind a re-center is reported separately and
        has no limit.
-     - every bench run prints ``latency_cycles`` under this definition, planned
+     - every bench run prints ``latency_cycles`` under this definition
    * - R9
      - A configuration word write needs two macro accesses. The 128x64 macro has
        no write mask, so a 32-bit write would overwrite the other word of the
@@ -110,7 +112,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - The row is read on one even slot and the merged row written on the next.
        Updates read configuration on odd slots.
      - bench run registers (alternating word writes on one series while its
-       updates read the row), planned
+       updates read the row)
    * - R10
      - ``reg_rdata`` is launched by ``clk``. Driven from the core's read-data
        register, its 4.5 ns budget on ``reg_clk`` would be held against a path
@@ -119,8 +121,8 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - Read data is captured into ``reg_clk`` flops on the synchronized
        acknowledge, and ``reg_rdata`` and ``reg_ack`` come only from ``reg_clk``
        flops.
-     - sign-off crossings check and ``func`` timing of the ``reg_*`` ports,
-       planned
+     - sign-off crossings check on the synthesized netlist (passes), ``func``
+       timing of the ``reg_*`` ports at placement (5.2 ns of slack)
    * - R11
      - Transfers complete in the first cycles of a reset, because the reset
        synchronizer delays the reset by two or three cycles.
@@ -130,14 +132,14 @@ No test or run has been made yet, so all coverage in the last column is planned.
        and a transfer that completes before it closes is lost with the logic,
        as the interface specification states.
      - bench runs reset_core and reset_reg (a transfer offered in every cycle
-       around each reset), planned
+       around each reset)
    * - R12
      - Sign-off utilization will not read 52%, because it counts placed cells,
        taps and repair (about 55%).
      - minor
      - 52% is the starting figure at the floorplan, from the synthesized
        netlist and the macros.
-     - project floorplan check, which computes it that way, planned
+     - project floorplan check, which computes it that way (51.99%, passes)
    * - R13
      - Abutted mirrored macros cannot both have their pins on the M4 grid. Pin
        centres sit at 0.060 + 0.048k um and tracks at 0.012 + 0.048n um, so an
@@ -146,7 +148,8 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - minor
      - Each origin is placed on its own track phase, with a 0.024 um step
        between an abutted mirrored pair.
-     - project floorplan check (every macro pin on an M4 track), planned
+     - project floorplan check (every macro pin on an M4 track, passes, and
+       fails on a macro moved 12 nm off its tracks)
    * - R14
      - The sizing parameter can only lower the cell count. At 32 levels, the top
        of its range, the estimate is about 48,000 cells with macro hold delay
@@ -155,8 +158,8 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - Macro hold is met with delay cells, the count is re-estimated from the
        first synthesis, and below 32 levels each bank keeps its four macros with
        fewer levels per row.
-     - first full-size synthesis and placement count, sign-off size check,
-       planned
+     - first full-size synthesis and placement count (runs/01, 44,601 placed
+       cells before the tree), sign-off size check planned
    * - R15
      - The kit's memory models are unusable. The 64x256 and 128x64 views have
        only an empty stub, and the 256x64 model ORs writes, so a cleared
@@ -165,7 +168,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - The project has its own model of each macro, named in the sign-off
        configuration.
      - bench runs pool and unmatched (levels and pool entries cleared and added
-       again), sign-off gate-level simulation, planned
+       again), sign-off gate-level simulation planned
    * - S1
      - The anchor can fall below zero. Ask side, headroom 8: a first add at tick
        5 gives anchor -3, stored as 16,777,213. An add at 40 then lies below the
@@ -175,7 +178,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
      - Each new anchor is clamped to 0 .. 2\ :sup:`24` - ``W``, and headroom is
        limited to ``W`` - 1.
      - bench run recenter (adds at 5 and 40 on an empty ask side, prices near 0
-       and near 2\ :sup:`24` - 1), planned
+       and near 2\ :sup:`24` - 1)
    * - S2
      - Raw reset gating reaches running neighbours. With the ports gated by the
        raw reset input, ``rst_n`` falling at any point of a cycle changes
@@ -189,8 +192,8 @@ No test or run has been made yet, so all coverage in the last column is planned.
        reset input reaches nothing but its synchronizer, so no port has an
        asynchronous path or an exception.
      - bench runs reset_core, reset_reg and reset_both (no transfer from the
-       second edge after a reset falls), sign-off crossings and constrained
-       checks, planned
+       second edge after a reset falls), sign-off crossings check on the
+       synthesized netlist and constrained check on the placed database
    * - S3
      - A reset of one domain changes data that the other reads. A register port
        reset between the read and the write slot of a configuration word write
@@ -203,7 +206,7 @@ No test or run has been made yet, so all coverage in the last column is planned.
        their own condition. A new request is taken only after the core has
        finished the old one.
      - bench runs reset_reg and reset_core (each reset at each phase of reads
-       and writes), planned
+       and writes)
    * - S4
      - The sweep forces enable gates open. With the sweep ORed into every gate
        enable, the fine gates of ``CONTROL`` and the counters stay open for 256
@@ -215,4 +218,4 @@ No test or run has been made yet, so all coverage in the last column is planned.
        opens only the gates of the series-state path and the configuration write
        path.
      - bench run reset_core (register write during the sweep, counters read zero
-       after reset), sign-off mutants, planned
+       after reset), sign-off mutants
