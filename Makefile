@@ -90,8 +90,16 @@ EARLY_DATABASE ?= build/synth/$(DESIGN).v
 early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --early $(EARLY_DATABASE)
 
-signoff: $(SIGNOFF_INPUTS) check-withdrawn
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES)
+# The sign-off command and every project check run, even after a failure, and
+# make fails if any of them failed.
+SIGNOFF_CORES ?= 12
+.PHONY: signoff-run
+signoff:
+	$(MAKE) -k signoff-run check-withdrawn check-floorplan check-clock-tree \
+	    check-clock-tree-selftest checks-final checks-selftest check-four-state views
+
+signoff-run: $(filter-out check-% views,$(SIGNOFF_INPUTS))
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # Protocol models, outside CI
 .PHONY: model

@@ -73,15 +73,19 @@ if {$mode eq "shift"} {
 }
 report_worst_slack -max -digits 1
 
-# Every driver inside the block must carry parasitics. Only the ports,
-# whose nets end at their input buffers, may go without.
+# Every driver inside the block must carry parasitics. Ports may go
+# without, and so may the tree builder's dummy loads, whose outputs are
+# left open.
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
 set unannotated 0
 foreach line [split $annotation \n] {
-  if {[regexp {^\s+(\S+/\S+)$} $line -> pin]} {
-    incr unannotated
+  if {[regexp {^\s+(\S+/\S+)$} $line -> name]} {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unannotated
+    }
   }
 }
 if {$unannotated > 0} {
