@@ -111,8 +111,6 @@ foreach gate $root_gates {
 }
 puts "Root gates: [llength $root_gates] at the clock ports"
 
-# A new net never takes its driver's name, since the SPEF reader then
-# leaves the loads of that net without parasitics.
 proc new_driver {master name input} {
   set block [ord::get_db_block]
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]

@@ -98,84 +98,21 @@ if {$part eq "global"} {
   }
 
   # Detailed route
-  proc route_clean {round} {
-    global reports_dir results_dir
-    set report_file $reports_dir/5_2_route_drc_$round.rpt
-    detailed_route -output_drc $report_file -drc_report_iter_step 5 -verbose 1
-    step_done "detailed_route $round"
-    set violations 0
-    set report [open $report_file]
-    foreach line [split [read $report] \n] {
-      if {[string match "*violation type*" $line]} {
-        incr violations
-      }
-    }
-    close $report
-    puts "Routing violations after $round: $violations"
-    if {$violations > 0} {
-      write_db $results_dir/5_2_route_violations.odb
-      error "$violations routing violations remain"
-    }
-  }
-  route_clean first
+  detailed_route -output_drc $reports_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  step_done detailed_route
 
-  # Repair on extracted parasitics
-  #
-  # The clock and the hold margins move once the wires are real, so one
-  # round of repair runs on the extraction. Cells that the repair adds,
-  # resizes or moves lose the wires of their nets, and only those nets are
-  # routed again.
-  define_process_corner -ext_model_index 0 X
-  proc extract_for_timing {name} {
-    global results_dir
-    extract_parasitics -ext_model_file [platform_file rcx_patterns.rules]
-    write_spef $results_dir/$name.spef
-    foreach corner {slow fast} {
-      read_spef -corner $corner $results_dir/$name.spef
-    }
-    file delete $results_dir/$name.spef
-  }
-  extract_for_timing 5_2_route
-  report_routed_timing "detailed route, extracted"
-
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 5
-  set_dont_use $delay_cells
-  detailed_placement
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && \
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend touched $net
-      }
+  set violations 0
+  set report [open $reports_dir/5_2_route_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
     }
   }
-  set touched [lsort -unique $touched]
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  close $report
+  puts "Routing violations: $violations"
+  if {$violations > 0} {
+    write_db $results_dir/5_2_route_violations.odb
+    error "$violations routing violations remain"
   }
-  puts "Repair touched [llength $touched] nets"
-  global_route -end_incremental -congestion_report_file $reports_dir/congestion_route_repair.rpt
-  step_done repair
-  route_clean repair
-
-  extract_for_timing 5_2_route
-  report_routed_timing "repair on extraction"
   write_db $results_dir/5_2_route.odb
 }

@@ -29,7 +29,6 @@ if {$part eq "timing"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [platform_file rcx_patterns.rules]
   write_spef $views_dir/${design}_$corner.spef
-  read_spef $views_dir/${design}_$corner.spef
 
   # Timing model
   #
