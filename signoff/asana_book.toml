@@ -59,11 +59,24 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken into its own domain by a three-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets high for the whole shift"
+
+# Reserved fields of the update and record words
+[[allow]]
+what = "unread_input"
+names = ["upd_data[15]", "upd_data[14]", "upd_data[13]", "upd_data[12]", "upd_data[11]", "upd_data[10]",
+         "upd_data[88]", "upd_data[89]", "upd_data[90]", "upd_data[91]", "upd_data[92]", "upd_data[93]",
+         "upd_data[94]", "upd_data[95]", "upd_data[96]", "upd_data[97]", "upd_data[98]", "upd_data[99]",
+         "upd_data[100]", "upd_data[101]", "upd_data[102]", "upd_data[103]", "upd_data[104]", "upd_data[105]",
+         "upd_data[106]", "upd_data[107]", "upd_data[108]", "upd_data[109]", "upd_data[110]", "upd_data[111]",
+         "upd_data[112]", "upd_data[113]", "upd_data[114]", "upd_data[115]", "upd_data[116]", "upd_data[117]",
+         "upd_data[118]", "upd_data[119]", "upd_data[120]", "upd_data[121]", "upd_data[122]", "upd_data[123]",
+         "upd_data[124]", "upd_data[125]", "upd_data[126]", "upd_data[127]"]
+reason = "reserved bits of the update word, which the interface specification says are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[11]", "rec_data[12]", "rec_data[13]", "rec_data[14]", "rec_data[15]"]
+reason = "reserved bits of the record word, which the interface specification defines as zero"
 
 # Scan
 [[inserted]]
