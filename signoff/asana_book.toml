@@ -60,6 +60,21 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each taken into its own domain by a three-stage reset synchronizer"
 
 
+# Scan ports in functional mode, where scan_en is held low and the chains
+# carry no data; the SDC gives them the budget of the record port on clk and
+# of the register port on reg_clk.
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
 # Reserved fields of the update and record words
 [[allow]]
 what = "unread_input"
