@@ -9,32 +9,40 @@ SRAM macros: the window store is sixteen `fakeram7_64x256` macros, four deep in
 each of four banks, because the memory release withdraws the 256x256 shape that
 the store was first planned on.
 
-![Placed layout](runs/asana_book_placed.png)
+![Routed layout](runs/asana_book_routed.png)
 
-The design is **not signed off**. The flow ends at detailed placement and
-repair; the clock tree, routing, GDS and the full sign-off run are still open
-(see `signoff/pending`).
+The design is **not signed off**. The first full pass (runs/03) built the routed
+database and GDS from a clean checkout and ran the sign-off command in both
+modes: 22 checks pass, including DRC, LVS, routing, IR drop, equivalence and
+gate-level simulation. Setup and hold slack, clock-pin slew, signal slew and
+clock skew are still over their limits and wait for an ECO on the routed
+database. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
+Figures are from the sign-off run of runs/03 unless the run column says
+otherwise. Those that rest on the SRAMs' typical-only views are estimates.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup WNS -7.4 ps on global-route parasitics, before the tree | placement (runs/02) |
-| Placed setup slack before the tree | no worse than -62 ps (5%) | -7.4 ps, TNS -26.1 ps | placement (runs/02) |
+| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup -24.9 ps, **missed** | runs/03 |
+| Hold, every corner and mode | 0 ps | -19.0 ps at SS, -8.7 ps at FF, **missed** | runs/03 |
 | Throughput | one update every 2 clocks | 2.0 cycles | bench `workload` |
 | Latency, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, every run |
 | Ingress stall of one re-center | at most 8 cycles | 6 cycles | bench, worst run |
-| Macros | 22 | 22 (16 + 5 + 1) | synthesis (runs/01) |
-| Placed cells | about 50,000 | 44,601 without taps, 52,797 with taps, before the tree | placement (runs/02) |
-| Starting utilization | 52% | 51.99% | placement (runs/02) |
-| Outline | 1:1.5 | core 208.224 x 312.390 um | placement (runs/02) |
-| Flops behind clock gates | at least 90% | 96.9% (generic RTL synthesis) | RTL count, not yet on the final netlist |
-| SLVT share | at most 25% of cells | 13.7% of the synthesized netlist | synthesis (runs/01) |
-| Static IR drop per rail | 3% | 1.28% VDD, 1.16% VSS (own estimate, default activity) | placement (runs/02) |
-| Uncertainty, port budgets, drivers, loads | as locked | met in the SDC, judged by the early sign-off | CI |
-| Skew, insertion delay | 80 ps, 350 ps | not measured yet | no clock tree yet |
-| Idle power | at most 15% of full load | not measured yet | needs the final netlist |
-| Routing layers, signals to M7 | M2 to M7 | set in the flow; global routing at placement shows no overflow | placement (runs/02) |
+| Macros | 22 | 22 (16 + 5 + 1), no withdrawn shape | runs/03 |
+| Placed cells | about 50,000 | 46,856 | runs/03 |
+| Starting utilization | 52% | 51.99% (53.6% as placed) | runs/03 |
+| Outline | 1:1.5 | core 208.224 x 312.390 um | runs/02 |
+| Clock skew at registers | 80 ps | 87.8 ps (sign-off), 116.0 ps (own check), **missed** | runs/03 |
+| Clock insertion delay | 350 ps | 288.5 ps mean (sign-off), 276.9 ps latest (own check) | runs/03 |
+| Clock-pin slew at TT (sign-off) | 60 ps | 141.3 ps, **missed** | runs/03 |
+| Flops behind clock gates | at least 90% | 96.9% | own check, placed database |
+| Idle standard-cell power | at most 15% of full load | 2.9% | own check, placed database |
+| SLVT share | at most 25% of cells | 6.5% | runs/03 |
+| Static IR drop per rail | 3% | 1.09% (estimate) | runs/03 |
+| Routing | signals M2 to M7, power M8 and M9 | 0 DRC markers judged, no open or short | runs/03 |
+| Uncertainty, port budgets, drivers, loads | as locked | met in the SDC, judged by the sign-off run | runs/03 |
 
 ## Using the repository
 
@@ -44,10 +52,13 @@ repair; the clock tree, routing, GDS and the full sign-off run are still open
 | `make bench` | sign-off of the RTL and testbench |
 | `make synth` | synthesis on the restricted platform |
 | `make place` | floorplan, power grid, placement and repair |
+| `make finish` | scan stitching, clock tree, routing, final database and GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make signoff` | the whole build, the sign-off command and every project check |
 | `make check-floorplan`, `make check-withdrawn` | the project's floorplan and withdrawn-shape checks |
 | `make model` | the Murphi models (outside CI, needs the apt package rumur) |
 
-`.ci/run` calls `make ci`, which builds the restricted platform, synthesizes,
+`.ci/run` runs the targets of `make ci`, which builds the restricted platform, synthesizes,
 places through global placement, checks the floorplan and the withdrawn macro
 shape, runs the early sign-off on the placed database, and runs the sign-off
 command on the lock, design, testbench, coverage and mutants.
