@@ -68,8 +68,8 @@ The views are built from a clean checkout with the installed tools:
 ``make views`` runs the flow through routing first when the database is missing
 or its inputs have changed. ``make check-withdrawn`` runs the withdrawn-macro check
 on the built netlist and database, and ``make signoff`` rebuilds everything and
-runs the sign-off. The ``views`` target and the file names of the written views
-are planned.
+runs the sign-off with every project check. The views are written to
+``build/views/``.
 
 Clocks
 ------
@@ -77,8 +77,8 @@ Clocks
 ===========  ============  ==========  ==========  ==========================================
 Clock        Port side     ``func``    ``shift``   Insertion delay
 ===========  ============  ==========  ==========  ==========================================
-``clk``      west, middle  1241.2 ps   10 ns       at most 350 ps, plan's estimate 290 ps at
-                                                   SS (planned)
+``clk``      west, middle  1241.2 ps   10 ns       at most 350 ps, 288.5 ps mean at SS in
+                                                   the first full pass
 ``reg_clk``  south         10 ns       10 ns       not balanced, asynchronous to ``clk``
 ===========  ============  ==========  ==========  ==========================================
 
@@ -192,8 +192,8 @@ south    ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``reg_*``, ``scan_en``,
          the middle of the edge
 =======  ==========================================================================
 
-The outline is a 1:1.5 rectangle, with a core of about 206 x 310 um (planned,
-fixed at RTL freeze from the first full-size synthesis). The north and south
+The outline is a 1:1.5 rectangle with a core of 208.224 x 312.390 um, derived
+from the first full-size synthesis (it is fixed at RTL freeze). The north and south
 edges carry no signal pins. The LEF abstract gives the exact positions.
 
 Power
@@ -208,7 +208,8 @@ from its M9 pins. The drop of the chip's grid down to those pins adds to it, so
 the chip budget must leave the block its 3%. The drop analysis assumes 1.5 mW for
 each 64x256 macro, 1.0 mW for each 256x64 and 0.6 mW for the 128x64, 29.6 mW of
 macro power in all, on every copy. Standard-cell power at one update every two
-clocks comes from the testbench workload (planned). With clocks running and no
+clocks comes from the testbench workload (11.6 mW of the 91.8 mW total in the
+first full pass, an estimate). With clocks running and no
 updates, standard-cell power must stay within 15% of that figure, which is what
 the chip's power budget assumes for an engine between feed bursts.
 
@@ -218,9 +219,9 @@ Scan
 ======================  ============  ================================================
 Chain                   Clock         Length
 ======================  ============  ================================================
-``scan_in[0..7]`` to    ``clk``       about 650 flops each (planned)
+``scan_in[0..7]`` to    ``clk``       573 or 574 flops each
 ``scan_out[0..7]``
-``scan_in[8]`` to       ``reg_clk``   about 90 flops (planned)
+``scan_in[8]`` to       ``reg_clk``   88 flops
 ``scan_out[8]``
 ======================  ============  ================================================
 
