@@ -126,7 +126,7 @@ check-clock-tree: $(CLOCK_CHECK_DB)
 	@mkdir -p $(LAYOUT_LOGS)
 	@failed=0; for corner in slow fast; do for mode in func shift; do \
 	    log=$(LAYOUT_LOGS)/check_clock_tree_$${corner}_$${mode}.log; \
-	    env $(LAYOUT_SETTINGS) CHECK_DB=$(CURDIR)/$(CLOCK_CHECK_DB) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    env $(LAYOUT_SETTINGS) CHECK_DB=$(abspath $(CLOCK_CHECK_DB)) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 	        $(CLOCK_CHECK_SETTINGS) timeout $(CHECK_TIMEOUT) $(OPENROAD_RUN) scripts/check_clock_tree.tcl > $$log 2>&1 \
 	        || failed=1; \
 	    grep -q "^Clock tree check: pass" $$log || failed=1; \

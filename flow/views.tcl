@@ -25,16 +25,11 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 
 if {$part eq "timing"} {
-  # Parasitics
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [platform_file rcx_patterns.rules]
-  write_spef $views_dir/${design}_$corner.spef
-
-  # Timing model
+  # Timing model constraints
   #
-  # It is timed from a copy of the mode's SDC without port drivers. A timing
-  # model counts the clock port's driver into every arc, and the top level
-  # would then see hold from this block about 25 ps better than it is.
+  # The model is timed from a copy of the mode's SDC without port drivers. A
+  # timing model counts the clock port's driver into every arc, and the top
+  # level would then see hold from this block about 25 ps better than it is.
   set channel [open $mode_sdc]
   set constraints [read $channel]
   close $channel
@@ -49,6 +44,14 @@ if {$part eq "timing"} {
   read_sdc $undriven
   file delete $undriven
   set_clock_latency -source 0 [all_clocks]
+
+  # Parasitics, read back after the constraints so that the port loads keep
+  # them. The timer sees extracted parasitics only through the SPEF.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [platform_file rcx_patterns.rules]
+  write_spef $views_dir/${design}_$corner.spef
+  read_spef $views_dir/${design}_$corner.spef
+
   write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 } else {
   # Constraints of the mode, with the tree's reference pins resolved

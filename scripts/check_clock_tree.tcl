@@ -35,10 +35,16 @@ foreach file $corner_files {
 read_db $database
 set block [ord::get_db_block]
 
-# Parasitics
+# Constraints, then parasitics
 #
-# A routed database is extracted with the platform's rules, a placed one is
-# estimated from placement with the flow's wire model.
+# The SDC is read first, since its port loads would otherwise leave the
+# SPEF's nets timed wrongly. A routed database is extracted with the
+# platform's rules and read back as SPEF, which is what the timer uses. A
+# placed one is estimated with the flow's wire model.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $mode_sdc
+
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -49,6 +55,10 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [platform_file rcx_patterns.rules]
+  set spef [file join $results_dir check_clock_tree_${corner}_$mode.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics extracted
 } else {
   set_flow_parasitics
@@ -56,9 +66,27 @@ if {$routed} {
   set parasitics estimated
 }
 
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-read_sdc $mode_sdc
+# Every driver inside the block must carry parasitics. Ports may go
+# without, and so may the tree builder's dummy loads, whose outputs are
+# left open.
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::teeStringEnd]
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  fail "the parasitic annotation report could not be read"
+}
+set unannotated 0
+foreach line [split $annotation \n] {
+  if {[regexp {^\s+(\S+/\S+)$} $line -> name]} {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unannotated
+    }
+  }
+}
+if {$unannotated > 0} {
+  fail "$unannotated drivers inside the block have no parasitics"
+}
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is
 # held at 1, so the gated registers would have no clock at all in shift
