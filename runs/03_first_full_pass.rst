@@ -49,11 +49,24 @@ the scan ports a functional budget and dropping the shift entry, a run of
 crossings. The remaining misses need an ECO on this routed database.
 
 The project's clock-tree check on the extracted layout measured, for ``clk`` at
-the slow corner, insertion from 160.9 to 276.9 ps and a register skew of
-116.0 ps against 80 ps. The sign-off command read a mean arrival of 288.5 ps and
-a skew of 87.8 ps. The balance of 53.4 ps at the tree step was lost once the
-wires were routed and extracted, so the tree needs its leaf nets shortened
-(which also answers the clock-pin slew) and balancing on extracted parasitics.
+the slow corner, register arrivals from 277 to 371 ps: insertion 371 ps against
+350 ps and skew 94 ps against 80 ps. The fast corner passes (175 to 248 ps,
+skew 73 ps) and ``reg_clk`` passes at both. The first version of the check read
+161 to 277 ps, because it extracted without reading the SPEF back and read the
+SDC after the parasitics, which left nets unannotated. It now reads the SPEF
+back, and the figures above come from that version. The sign-off command read a
+mean arrival of 288.5 ps and a skew of 87.8 ps.
+
+The tree was balanced on placement estimates with the M5 clock wire model, and
+it measured 297 to 351 ps there. After routing the far bank trunks came out
+about 20 ps faster, while the worst leaf in the pool (``u_pool.entry[197]``,
+a 47 ps wire and 144 ps of slew) came out slower. The next step is to balance
+the tree on global-route parasitics inside the tree stage and to split the long
+pool leaf nets, which also answers the clock-pin slew.
+
+A repair round on the routed database was tried once by destroying the changed
+nets' wires and rerouting them, and stopped after the router reached 996,675
+markers at 40% of its first pass. The ECO is still to be written.
 
 Figures of the run:
 

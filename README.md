@@ -34,8 +34,8 @@ otherwise. Those that rest on the SRAMs' typical-only views are estimates.
 | Placed cells | about 50,000 | 46,856 | runs/03 |
 | Starting utilization | 52% | 51.99% (53.6% as placed) | runs/03 |
 | Outline | 1:1.5 | core 208.224 x 312.390 um | runs/02 |
-| Clock skew at registers | 80 ps | 87.8 ps (sign-off), 116.0 ps (own check), **missed** | runs/03 |
-| Clock insertion delay | 350 ps | 288.5 ps mean (sign-off), 276.9 ps latest (own check) | runs/03 |
+| Clock skew at registers | 80 ps | 87.8 ps (sign-off), 94 ps at SS (own check), **missed** | runs/03 |
+| Clock insertion delay | 350 ps | 288.5 ps mean (sign-off), 371 ps latest at SS (own check), **missed** | runs/03 |
 | Clock-pin slew at TT (sign-off) | 60 ps | 141.3 ps, **missed** | runs/03 |
 | Flops behind clock gates | at least 90% | 96.9% | own check, placed database |
 | Idle standard-cell power | at most 15% of full load | 2.9% | own check, placed database |
