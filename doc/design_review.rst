@@ -93,8 +93,8 @@ says planned, the run needs the final layout and has not been made.
        Macro clock pins sit behind at most one gate level, and macro hold is met
        by delay cells with no clock offset.
      - project floorplan check for the ``clk`` pin position (passes), project
-       clock-tree check on a trial routed layout (insertion 264.7 ps passes,
-       register skew 100.0 ps fails at 80 ps, runs/03)
+       clock-tree check on the first routed layout (runs/03): at SS insertion
+       371 ps and skew 94 ps fail, the fast corner passes
    * - R8
      - The latency figure could not pass as defined. A replayed update behind a
        re-center gives its record 12 cycles after accept, and backpressure has

@@ -14,8 +14,8 @@ the store was first planned on.
 The design is **not signed off**. The first full pass (runs/03) built the routed
 database and GDS from a clean checkout and ran the sign-off command in both
 modes: 22 checks pass, including DRC, LVS, routing, IR drop, equivalence and
-gate-level simulation. Setup and hold slack, clock-pin slew, signal slew and
-clock skew are still over their limits and wait for an ECO on the routed
+gate-level simulation. Setup and hold slack, clock-pin slew, signal slew,
+clock skew and insertion delay are still over their limits and wait for an ECO on the routed
 database. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
@@ -67,6 +67,10 @@ Tools the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and
 Yosys, Verilator, Icarus Verilog, Tcl, GNU make, and rumur for the models.
 Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
+
+RTL freeze is declared at commit 25f5130 (runs/04): the RTL and the outline
+below are fixed, and an RTL change now needs a reason from a report, a review or
+a failing test, named in its commit.
 
 This is one flat level (`asana_book`), so there is no hierarchy and no flat
 timing across levels.
