@@ -67,6 +67,21 @@ A repair round on the routed database was tried once by destroying the changed
 nets' wires and rerouting them, and stopped after the router reached 996,675
 markers at 40% of its first pass. The ECO is still to be written.
 
+The project's own checks ran on the same layout in ``make signoff``:
+
+==========================  ===========================================  ======
+Check                       Figure                                       Result
+==========================  ===========================================  ======
+Withdrawn macro shape       none in netlists and databases               pass
+Floorplan and scan targets  every item                                   pass
+Scan shift, nine chains     0 mismatches                                 pass
+Four-state simulation       0 unknown control outputs, 24 of 24 records  pass
+Idle power                  0.58 of 10.65 mW, 5.5%                       pass
+Flops behind clock gates    96.9%                                        pass
+SLVT share                  6.5%                                         pass
+Clock tree                  see above                                    fail
+==========================  ===========================================  ======
+
 Figures of the run:
 
 ==========================  ==============

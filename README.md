@@ -37,8 +37,8 @@ otherwise. Those that rest on the SRAMs' typical-only views are estimates.
 | Clock skew at registers | 80 ps | 87.8 ps (sign-off), 94 ps at SS (own check), **missed** | runs/03 |
 | Clock insertion delay | 350 ps | 288.5 ps mean (sign-off), 371 ps latest at SS (own check), **missed** | runs/03 |
 | Clock-pin slew at TT (sign-off) | 60 ps | 141.3 ps, **missed** | runs/03 |
-| Flops behind clock gates | at least 90% | 96.9% | own check, placed database |
-| Idle standard-cell power | at most 15% of full load | 2.9% | own check, placed database |
+| Flops behind clock gates | at least 90% | 96.9% (4,528 of 4,674) | own check, runs/03 |
+| Idle standard-cell power | at most 15% of full load | 5.5% | own check, runs/03 |
 | SLVT share | at most 25% of cells | 6.5% | runs/03 |
 | Static IR drop per rail | 3% | 1.09% (estimate) | runs/03 |
 | Routing | signals M2 to M7, power M8 and M9 | 0 DRC markers judged, no open or short | runs/03 |
