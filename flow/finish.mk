@@ -157,3 +157,4 @@ check-withdrawn-final: $(LAYOUT)/final.odb $(LAYOUT)/final.v build/platform/asap
 # Sign-off inputs
 SIGNOFF_INPUTS += $(LAYOUT)/final.odb $(LAYOUT)/final.gds $(LAYOUT)/scan_chains.txt \
     check-withdrawn-final check-clock-tree views
+-include flow/handoff.mk

@@ -97,3 +97,9 @@ max = 9
 [[goal]]
 figure = "bench_max_recenter_stall_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 1:1.5 at 52% starting utilization,
+# die 213.624 x 317.790 um.
+[[goal]]
+figure = "die_area_um2"
+max = 67888
