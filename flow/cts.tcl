@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 set started [clock milliseconds]
 proc step_done {name} {
@@ -22,57 +23,33 @@ set_flow_parasitics
 set_dont_use $dont_use_cells
 
 set clock_ports {clk reg_clk}
-set root_buffer_master BUFx24_ASAP7_75t_L
-set root_gate_master ICGx8DC_ASAP7_75t_L
-set leaf_gate_master ICGx8DC_ASAP7_75t_L
+# Clock cells
+#
+# The tree's buffers and gates are SLVT. At the slow corner an LVT stage
+# costs about 40 ps, and the far banks lie five to seven stages from the
+# port. The delay buffers that balance the tree stay LVT.
+set clock_vt [flow_setting CTS_CLOCK_VT SL]
+proc clock_cell {name} {
+  return ${name}_ASAP7_75t_$::clock_vt
+}
+set root_buffer_master [clock_cell BUFx24]
+set root_gate_master [clock_cell ICGx8DC]
+set leaf_gate_master [clock_cell ICGx8DC]
+set inner_gate_master [clock_cell ICGx4DC]
 set leaf_gate_fanout 40
-set trunk_repeater_master BUFx16f_ASAP7_75t_L
-set trunk_segment 130.0
-set trunk_fanout 16
-set cluster_size 10
-set group_driver_master BUFx12_ASAP7_75t_L
-set macro_driver_master BUFx16f_ASAP7_75t_L
+set leaf_direct 12
+set leaf_span 24.0
+set leaf_buffer_master [clock_cell BUFx8]
+set trunk_repeater_master [clock_cell BUFx16f]
+set trunk_segment [expr {double([flow_setting CTS_TRUNK_SEGMENT 130.0])}]
+set trunk_fanout [flow_setting CTS_TRUNK_FANOUT 16]
+set cluster_size [flow_setting CTS_CLUSTER_SIZE 10]
+set group_driver_master [clock_cell BUFx12]
+set macro_driver_master [clock_cell BUFx16f]
 set delay_master BUFx2_ASAP7_75t_L
 set delay_step 35.0
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-
-proc is_gate {inst} {
-  string match ICG* [[$inst getMaster] getName]
-}
-
-proc is_register {inst} {
-  expr {[[$inst getMaster] findMTerm SI] ne "NULL"}
-}
-
-proc clock_pin {inst} {
-  if {[[$inst getMaster] isBlock]} {
-    return [$inst findITerm clk]
-  }
-  return [$inst findITerm CLK]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc sta_pin {iterm} {
-  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  list $x $y
-}
+set sink_slew_cap 65.0
+set clock_buffers [lmap size {BUFx4 BUFx8 BUFx12} {clock_cell $size}]
 
 proc place_at {inst x y status} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -224,25 +201,62 @@ foreach port $clock_ports {
 
 # Leaf gates
 #
-# A fine gate with up to 40 registers drives them itself. It is upsized to
-# the strongest gate and placed among its registers, which saves the two
-# buffer levels that the tree builder would add. Larger groups keep a tree,
-# or their clock edge grows too slow at the typical corner.
+# A fine gate with up to 40 registers is upsized to the strongest gate and
+# clocks them without the tree builder, which would add two buffer levels.
+# A gate drives a small, tight group itself. A larger or wider group is
+# split by location, and each part gets a buffer in its middle, so that no
+# clock pin sees a long leaf wire or a slow edge at the typical corner.
+proc split_leaf {sinks size span} {
+  set points [lmap iterm $sinks {list $iterm {*}[pin_location $iterm]}]
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_leaf [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_leaf [lrange $sorted $half end] $size $span]
+}
+
 set leaf_master [[ord::get_db] findMaster $leaf_gate_master]
 set leaf_gates {}
+set leaf_buffers 0
 foreach inst [$block getInsts] {
   if {![is_gate $inst] || [lsearch -exact $root_gates $inst] >= 0} {
     continue
   }
   set loads [lmap iterm [[output_net $inst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set registers [lmap iterm $loads {expr {[is_register [$iterm getInst]] ? $iterm : [continue]}}]
-  if {[llength $registers] == [llength $loads] && [llength $registers] <= $leaf_gate_fanout} {
-    $inst swapMaster $leaf_master
-    place_at $inst {*}[centroid $registers] PLACED
-    lappend leaf_gates $inst
+  if {[llength $registers] != [llength $loads] || [llength $registers] > $leaf_gate_fanout} {
+    $inst swapMaster [[ord::get_db] findMaster $inner_gate_master]
+    continue
   }
+  $inst swapMaster $leaf_master
+  set parts [split_leaf $registers $leaf_direct [expr {$leaf_span * $dbu}]]
+  if {[llength $parts] == 1} {
+    place_at $inst {*}[centroid $registers] PLACED
+  } else {
+    set inputs {}
+    set index 0
+    foreach part $parts {
+      set buffer [new_driver $leaf_buffer_master [plain [$inst getName]]_leaf_[incr index] [output_net $inst]]
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect [output_net $buffer]
+      }
+      place_at $buffer {*}[centroid $part] PLACED
+      lappend inputs [$buffer findITerm A]
+      incr leaf_buffers
+    }
+    place_at $inst {*}[centroid $inputs] PLACED
+  }
+  lappend leaf_gates $inst
 }
-puts "Leaf gates: [llength $leaf_gates] drive their registers directly"
+puts "Leaf gates: [llength $leaf_gates], with $leaf_buffers leaf buffers"
 
 detailed_placement
 foreach inst [concat $root_gates $root_buffers] {
@@ -373,8 +387,8 @@ detailed_placement
 # Clock tree
 #
 # The trees are built below the gates and register groups only, so that the
-# ports drive their root gates directly. Flops and clock buffers are LVT, and
-# the wires are estimated on M5, where clocks are routed.
+# ports drive their root gates directly. The wires are estimated on M5,
+# where clocks are routed.
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {([is_gate $inst] && [lsearch -exact $leaf_gates $inst] < 0) || [lsearch -exact $group_drivers $inst] >= 0} {
@@ -395,10 +409,9 @@ foreach buffer $root_buffers {
     }
   }
 }
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffers \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  -root_buf [clock_cell BUFx12] -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 -repair_clock_nets
 set_dont_use $dont_use_cells
 step_done clock_tree_synthesis
 detailed_placement
@@ -406,74 +419,12 @@ detailed_placement
 # Clock balance
 #
 # The trees of different gates are built apart and arrive at different
-# times. Every gate, register group and macro driver is an insertion point.
-# Working down from the ports, each point is delayed by buffers until the
-# latest sink below it meets the latest sink of the whole clock.
-proc sinks_below {inst} {
-  set sinks {}
-  set insts [list $inst]
-  for {set index 0} {$index < [llength $insts]} {incr index} {
-    set net [output_net [lindex $insts $index]]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[is_register $load] || [[$load getMaster] isBlock]} {
-        lappend sinks [sta_pin $iterm]
-      } elseif {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
-        lappend insts $load
-      }
-    }
-  }
-  return $sinks
+# times. Every gate, register group, macro driver and leaf buffer is an
+# insertion point, delayed until its latest sink meets the latest sink of
+# the whole clock. The routing stage balances again on its own parasitics.
+proc update_clock_parasitics {} {
+  estimate_parasitics -placement
 }
-
-proc latest {pins} {
-  set worst -1e30
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      error "no clock arrival at [get_full_name $pin]"
-    }
-    set worst [expr {max($worst, $arrival)}]
-  }
-  return $worst
-}
-
-proc report_clock_spread {title} {
-  global block clock_ports
-  puts "Clock arrivals $title, slow corner"
-  foreach port $clock_ports {
-    set registers {}
-    set macros {}
-    foreach inst [$block getInsts] {
-      if {[is_register $inst] || [[$inst getMaster] isBlock]} {
-        set pin [sta_pin [clock_pin $inst]]
-        if {[get_property [lindex [get_property $pin clocks] 0] name] ne $port} {
-          continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {[is_register $inst]} {
-          lappend registers $arrival
-        } else {
-          lappend macros $arrival
-        }
-      }
-    }
-    set registers [lsort -real $registers]
-    set macros [lsort -real $macros]
-    puts [format "  %-8s registers %4d from %6.1f to %6.1f ps (skew %5.1f), macros %2d from %s to %s ps" \
-      $port [llength $registers] [lindex $registers 0] [lindex $registers end] \
-      [expr {[lindex $registers end] - [lindex $registers 0]}] [llength $macros] \
-      [expr {[llength $macros] ? [format %.1f [lindex $macros 0]] : "-"}] \
-      [expr {[llength $macros] ? [format %.1f [lindex $macros end]] : "-"}]]
-  }
-}
-
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -482,84 +433,35 @@ read_sdc $sdc_file
 # free so that shift paths get hold repair, and drops only its setup paths.
 set_false_path -setup -from [get_ports scan_en]
 report_clock_spread "before balancing"
-
-# Insertion points of one clock, parents ahead of children
-proc insertion_points {port} {
-  global block group_drivers macro_drivers
-  set points {}
-  set level [lmap iterm [[[$block findBTerm $port] getNet] getITerms] \
-    {expr {[$iterm isInputSignal] ? [list [$iterm getInst] {}] : [continue]}}]
-  while {[llength $level] > 0} {
-    set next {}
-    foreach entry $level {
-      lassign $entry inst parent
-      if {[is_gate $inst] || [lsearch -exact $group_drivers $inst] >= 0 || \
-          [lsearch -exact $macro_drivers $inst] >= 0} {
-        lappend points [list $inst $parent]
-        set parent $inst
-      }
-      set net [output_net $inst]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-          lappend next [list [$iterm getInst] $parent]
-        }
-      }
-    }
-    set level $next
-  }
-  return $points
+foreach port $clock_ports {
+  report_latest_clock_path $port
 }
 
-# A pass delays each point by whole buffers without passing the target, on
-# the arrivals of the last estimate. Buffers are counted low, and the next
-# pass fills what is left once they are placed.
-set delay_count 0
 foreach port $clock_ports {
-  set points [insertion_points $port]
   set target 0
-  foreach point $points {
+  foreach point [insertion_points $port] {
     set target [expr {max($target, [latest [sinks_below [lindex $point 0]]])}]
   }
-  foreach pass {1 2 3 4} {
-    set added [dict create {} 0.0]
-    set inserted 0
-    foreach point $points {
-      lassign $point inst parent
-      set above [dict get $added $parent]
-      set gap [expr {$target - [latest [sinks_below $inst]] - $above}]
-      set count [expr {max(0, int(floor($gap / $delay_step)))}]
-      dict set added $inst [expr {$above + $count * $delay_step}]
-      set input [expr {[is_gate $inst] ? [clock_pin $inst] : [$inst findITerm A]}]
-      lassign [pin_location $input] x y
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $delay_master -load_pins [sta_pin $input] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_delay
-      }
-      incr inserted $count
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    incr delay_count $inserted
-    puts [format "Clock %s pass %d: %d delay buffers toward %.1f ps" $port $pass $inserted $target]
-    if {$inserted == 0} {
-      break
-    }
-  }
+  balance_clock $port $target $delay_master $delay_step 4 $sink_slew_cap
 }
-puts "Clock delay buffers: $delay_count"
 report_clock_spread "after balancing"
+foreach port $clock_ports {
+  report_latest_clock_path $port
+}
 step_done clock_balance
 
 # Repair at both corners
+set slew_margin 20
+set setup_margin 30
+set hold_margin 10
+set port_hold_margin 40
+set port_hold_cell HB1xp67_ASAP7_75t_L
 #
 # Setup first, then hold with a margin against the fast corner. Scan enable
 # is free in this SDC, so the shift paths between neighbouring registers get
 # hold repair too.
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 step_done repair_setup
 
 # SRAM inputs need 50 ps of hold at every corner. The kit's delay cells are
@@ -567,7 +469,10 @@ step_done repair_setup
 # one of them replaces several buffers.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+set port_inputs [lmap port [all_inputs] \
+  {expr {[get_full_name $port] in {clk reg_clk rst_n reg_rst_n scan_en} ? [continue] : $port}}]
+pad_port_hold $port_inputs $port_hold_margin $port_hold_cell 4
 set_dont_use $delay_cells
 step_done repair_hold
 detailed_placement

@@ -10,16 +10,19 @@ $(STAMPS)/scan.sha: $(STAMPS)/place.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/place.sha flow/scan.tcl)
 
 $(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/scan.sha flow/cts.tcl)
+	@$(call stamp,$@,$(STAMPS)/scan.sha flow/cts.tcl flow/clock.tcl)
 
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/cts.sha flow/route.tcl)
+	@$(call stamp,$@,$(STAMPS)/cts.sha flow/route.tcl flow/clock.tcl)
 
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/grt.sha)
 
-$(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/route.sha flow/finish.tcl)
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/route.sha flow/eco.tcl flow/clock.tcl)
+
+$(STAMPS)/finish.sha: $(STAMPS)/eco.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/eco.sha flow/finish.tcl)
 
 $(STAMPS)/gds.sha: $(STAMPS)/finish.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/finish.sha,$(FLOW_HOME),&& klayout -v)
@@ -49,7 +52,15 @@ $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sha | $(LAYOUT)/5_1_grt.odb
 	$(call layout_run,flow/route.tcl,5_2_route,ROUTE_PART=detail)
 	grep -E "^Entry|^Step|^Routing violations" $(LAYOUT_LOGS)/5_2_route.log
 
-$(LAYOUT)/final.odb: $(STAMPS)/finish.sha | $(LAYOUT)/5_2_route.odb
+# The ECO repairs the last misses on extracted parasitics and reroutes only
+# the nets that it touched.
+$(LAYOUT)/5_3_eco.odb: OPENROAD_RUN = openroad -exit -no_init -threads $(ROUTE_THREADS)
+
+$(LAYOUT)/5_3_eco.odb: $(STAMPS)/eco.sha | $(LAYOUT)/5_2_route.odb
+	$(call layout_run,flow/eco.tcl,5_3_eco)
+	grep -E "^Timing|^Corner|^ECO|^Step|^Port hold" $(LAYOUT_LOGS)/5_3_eco.log
+
+$(LAYOUT)/final.odb: $(STAMPS)/finish.sha | $(LAYOUT)/5_3_eco.odb
 	$(call layout_run,flow/finish.tcl,6_finish)
 	grep -E "^Cells|^Design area|^Corner|^worst slack|^tns" $(LAYOUT_LOGS)/6_finish.log
 
@@ -77,11 +88,12 @@ $(LAYOUT)/final.gds: $(STAMPS)/gds.sha | $(LAYOUT)/final.def
 	    { tail -30 $(LAYOUT_LOGS)/6_gds.log; rm -f $@; exit 1; }
 	! grep -E "^\[ERROR\]" $(LAYOUT_LOGS)/6_gds.log
 
-.PHONY: scan cts grt route finish gds
+.PHONY: scan cts grt route eco finish gds
 scan: $(LAYOUT)/3_3_scan.odb
 cts: $(LAYOUT)/4_cts.odb
 grt: $(LAYOUT)/5_1_grt.odb
 route: $(LAYOUT)/5_2_route.odb
+eco: $(LAYOUT)/5_3_eco.odb
 finish: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 
 # Hand-off views

@@ -10,7 +10,7 @@ foreach file $liberty_files {
   read_liberty -corner slow $file
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
-read_db $results_dir/5_2_route.odb
+read_db $results_dir/5_3_eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 set part [flow_setting ROUTE_PART global]
 set reports_dir $results_dir/reports
@@ -58,14 +59,51 @@ if {$part eq "global"} {
   estimate_parasitics -global_routing
   report_routed_timing "global route"
 
+  # Clock balance on global-route parasitics
+  #
+  # The tree stage balanced on placement estimates, which the routed clock
+  # nets miss by about 20 ps either way. The early branches are delayed
+  # again here, on the wires that detailed routing will follow.
+  set clock_ports {clk reg_clk}
+  proc update_clock_parasitics {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+  report_clock_spread "at global route"
+  global_route -start_incremental
+  foreach port $clock_ports {
+    set target 0
+    foreach point [insertion_points $port] {
+      set target [expr {max($target, [latest [sinks_below [lindex $point 0]]])}]
+    }
+    balance_clock $port $target BUFx2_ASAP7_75t_L 35.0 3 65.0
+  }
+  global_route -end_incremental -congestion_report_file $reports_dir/congestion_balance.rpt
+  estimate_parasitics -global_routing
+  report_clock_spread "after balancing at global route"
+  step_done clock_balance
+
   # Repair on global route parasitics
-  repair_design
+  #
+  # Extraction reads setup about 25 ps worse and slew higher than these
+  # estimates, so the repair keeps margins of that size.
+  set slew_margin 25
+  set setup_margin 30
+  set hold_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set port_inputs [lmap port [all_inputs] \
+    {expr {[get_full_name $port] in {clk reg_clk rst_n reg_rst_n scan_en} ? [continue] : $port}}]
+  pad_port_hold $port_inputs 40.0 HB1xp67_ASAP7_75t_L 4
+  set_dont_use $delay_cells
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt

@@ -24,6 +24,7 @@ foreach file [list $database $mode_sdc] {
 }
 switch $corner {
   slow {set corner_files $liberty_files}
+  typ {set corner_files [lmap file $liberty_files {string map {_SS_ _TT_} $file}]}
   fast {set corner_files [lmap file $liberty_files {string map {_SS_ _FF_} $file}]}
   default {error "unknown corner $corner"}
 }

@@ -1,0 +1,163 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+set_thread_count 8
+
+set started [clock milliseconds]
+proc step_done {name} {
+  set now [clock milliseconds]
+  puts [format "Step %s took %.1f s" $name [expr {($now - $::started) / 1000.0}]]
+  set ::started $now
+}
+
+# Slow and fast corners
+define_corners slow fast
+source [platform_file liberty_suppressions.tcl]
+foreach file $liberty_files {
+  read_liberty -corner slow $file
+  read_liberty -corner fast [string map {_SS_ _FF_} $file]
+}
+read_db $results_dir/5_2_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+# Sign-off holds scan_en constant in both modes, so its paths to the scan
+# and gate enables are never timed for setup there. The flow leaves the port
+# free so that shift paths get hold repair, and drops only its setup paths.
+set_false_path -setup -from [get_ports scan_en]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+# Extracted parasitics, read once for each corner
+proc extract_and_read {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [platform_file rcx_patterns.rules]
+  set spef $::results_dir/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_eco_timing {title} {
+  puts "Timing $title"
+  foreach corner {slow fast} {
+    puts [format "Corner %s: setup %.1f ps, hold %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+
+extract_and_read 5_3_eco_before
+report_eco_timing "of the routed layout, extracted"
+step_done extraction
+
+# Placement snapshot
+#
+# A cell's state is its master, its location and the net on each pin.
+proc cell_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? 0 : [[$iterm getNet] getId]}}]
+  list [[$inst getMaster] getName] {*}[$inst getLocation] $nets
+}
+
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getId] [cell_state $inst]
+  }
+  return $snapshot
+}
+set before [placement_snapshot]
+
+# Repair on extracted parasitics
+#
+# These are the last few misses of a layout closed at global route. Margins
+# are small, since the parasitics are the ones that sign-off reads.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set port_inputs [lmap port [all_inputs] \
+  {expr {[get_full_name $port] in {clk reg_clk rst_n reg_rst_n scan_en} ? [continue] : $port}}]
+pad_port_hold $port_inputs 20.0 HB1xp67_ASAP7_75t_L 3
+set_dont_use $delay_cells
+step_done repair
+
+# Legalize the new and resized cells only
+set changed {}
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {![dict exists $before $id] || [lrange [dict get $before $id] 0 2] ne [lrange [cell_state $inst] 0 2]} {
+    lappend changed $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to reroute
+#
+# Every net on a new, resized, moved or reconnected cell loses its wires and is routed
+# again. The rest of the layout keeps its routing.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {[dict exists $before $id] && [dict get $before $id] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getId] $net
+    }
+  }
+}
+puts [format "ECO: %d cells changed or added, %d nets to reroute" [llength $changed] [dict size $touched]]
+dict for {id net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
+step_done global_route
+
+# Detailed route of the touched nets
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
+  step_done detailed_route
+  set violations 0
+  set report [open $reports_dir/5_3_eco_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+  puts "ECO routing violations: $violations"
+  if {$violations > 0} {
+    write_db $results_dir/5_3_eco_violations.odb
+    error "$violations routing violations remain after the ECO"
+  }
+}
+
+extract_and_read 5_3_eco_after
+report_eco_timing "after the ECO, extracted"
+write_db $results_dir/5_3_eco.odb
