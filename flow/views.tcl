@@ -52,15 +52,161 @@ if {$part eq "timing"} {
   write_spef $views_dir/${design}_$corner.spef
   read_spef $views_dir/${design}_$corner.spef
 
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-} else {
-  # Constraints of the mode, with the tree's reference pins resolved
-  read_sdc $mode_sdc
-  write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+  set model $views_dir/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
-  # Abstract and netlist
+  # Estimate mark
+  #
+  # The SRAMs have typical views only, which this corner's session uses for
+  # their arcs and clock pin loads, so the model says that it is an estimate.
+  set channel [open $model]
+  set text [read $channel]
+  close $channel
+  set note "Estimate: the SRAM macros have typical views only, used at the $corner corner with a 10% derate."
+  if {![regsub {\n(\s*)comment\s*:\s*"";} $text "\n\\1comment : \"$note\";" text]} {
+    error "$model has no empty comment attribute to hold the estimate note"
+  }
+
+  # Supply pins
+  #
+  # write_timing_model gives VDD and VSS as plain input pins, which the top
+  # level would have to drive. They become supply pins at the corner's voltage.
+  if {![regexp {\n(\s*)nom_voltage\s*:\s*([0-9.]+);} $text -> indent voltage]} {
+    error "$model gives no nominal voltage"
+  }
+  set text [regsub {\n\s*nom_voltage\s*:[^\n]*} $text \
+    "&\n${indent}voltage_map (VDD, $voltage);\n${indent}voltage_map (VSS, 0);"]
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set pattern "\n(\\s*)pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : 0\\.0+;\\s*\\}"
+    if {![regsub $pattern $text "\n\\1pg_pin(\"$supply\") {\n\\1  voltage_name : $supply;\n\\1  pg_type : $type;\n\\1}" text]} {
+      error "$model has no plain pin $supply to turn into a supply pin"
+    }
+  }
+
+  set channel [open $model w]
+  puts -nonewline $channel $text
+  close $channel
+} else {
+  # Constraints of the mode, on the parasitics of the slow timing session so
+  # that the clock arrivals below are those of the routed tree
+  read_spef $views_dir/${design}_$corner.spef
+  read_sdc $mode_sdc
+  set raw_sdc [file join $views_dir ${design}_$mode.raw.sdc]
+  write_sdc -no_timestamp $raw_sdc
+  set channel [open $raw_sdc]
+  set constraints [read $channel]
+  close $channel
+  file delete $raw_sdc
+
+  # Port delays as plain values
+  #
+  # The mode's SDC measures each port delay from a register at the mean clock
+  # arrival, a pin that the top level cannot see. The timer takes that pin's
+  # late arrival for a -max delay and its early one for -min, so the same
+  # arrival is added to an input delay and subtracted from an output delay.
+  worst_slack -max
+  proc reference_arrival {pin_name clock_name side} {
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set found {}
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] && $clock eq $clock_name} {
+        lappend found [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+    if {![llength $found]} {
+      error "no $side arrival of $clock_name at $pin_name"
+    }
+    return [tcl::mathfunc::$side {*}$found]
+  }
+  set arrivals {}
+  set plain {}
+  foreach line [split [string trimright $constraints \n] \n] {
+    if {[string first -reference_pin $line] < 0} {
+      lappend plain $line
+      continue
+    }
+    set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
+    if {![regexp $pattern $line -> direction delay clock side pin ports]} {
+      error "port delay not understood: $line"
+    }
+    if {![dict exists $arrivals $clock $side $pin]} {
+      dict set arrivals $clock $side $pin [reference_arrival $pin $clock $side]
+    }
+    set arrival [dict get $arrivals $clock $side $pin]
+    if {$direction eq "output"} {
+      set arrival [expr {-$arrival}]
+    }
+    lappend plain [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] -%s -add_delay %s" \
+      $direction [expr {$delay + $arrival}] $clock $side $ports]
+  }
+
+  set channel [open $views_dir/${design}_$mode.sdc w]
+  puts $channel "# Asana-BOOK $mode mode for the top level (ps, fF)"
+  puts $channel "# Written by flow/views.tcl from the routed block. Port delays include the clock arrival at the"
+  puts $channel "# register nearest the mean arrival, at the $corner corner, late for -max and early for -min:"
+  dict for {clock sides} $arrivals {
+    dict for {side pins} $sides {
+      dict for {pin arrival} $pins {
+        puts $channel [format "#   %s %s %.1f ps (%s)" $clock $side $arrival $pin]
+      }
+    }
+  }
+  puts $channel [join $plain \n]
+  close $channel
+
+  # Abstract and netlists
   if {$mode eq "func"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    set lef $views_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # Obstructions
+    #
+    # write_abstract_lef bounds each layer by its shapes, which stop short of
+    # the die margin, and it covers the M9 supply pins too. Every routing layer
+    # below the pins is obstructed over the whole outline instead, and M9
+    # keeps only the pins, so that the top grid can land on them.
+    set supply_pin_layer M9
+    set obstructed {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getName] eq $supply_pin_layer} {
+        break
+      }
+      if {[$layer getType] eq "ROUTING"} {
+        lappend obstructed [$layer getName]
+      }
+    }
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $text -> width height]} {
+      error "$lef gives no size"
+    }
+    if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> written]} {
+      error "$lef has no obstruction section"
+    }
+    set layers [regexp -all -inline {LAYER (\S+) ;\n((?:\s+RECT [^;]*;\n?)*)} $written]
+    if {[llength $layers] != 3 * [regexp -all {LAYER} $written]} {
+      error "obstruction section of $lef not understood"
+    }
+    set kept {}
+    foreach {match name rectangles} $layers {
+      if {$name ni $obstructed && $name ne $supply_pin_layer} {
+        append kept "    LAYER $name ;\n[string trimright $rectangles \n]\n"
+      }
+    }
+    set section ""
+    foreach name $obstructed {
+      append section "    LAYER $name ;\n     RECT  0 0 $width $height ;\n"
+    }
+    append section $kept
+    set text [string map [list "\n  OBS\n$written\n  END\n" "\n  OBS\n[string trimright $section \n]\n  END\n"] $text]
+    set channel [open $lef w]
+    puts -nonewline $channel $text
+    close $channel
+
     set physical_only {}
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
@@ -70,5 +216,6 @@ if {$part eq "timing"} {
       }
     }
     write_verilog -remove_cells $physical_only $views_dir/$design.v
+    write_verilog -include_pwr_gnd -remove_cells $physical_only $views_dir/$design.pwr.v
   }
 }

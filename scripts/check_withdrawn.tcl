@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Withdrawn memory check on built netlists, DEF and databases
+# Withdrawn memory check on built netlists, DEF, databases, GDS and LEF
 
 set withdrawn fakeram7_256x256
 
@@ -108,13 +108,24 @@ proc netlist_instances {path} {
 }
 
 proc def_instances {path} {
-    set text [read_text $path]
-    if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS} $text -> count body]} {
-        error "no COMPONENTS section"
-    }
+    set count ""
     set instances {}
-    foreach {match instance master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $body] {
-        lappend instances [list $instance $master]
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {$count eq ""} {
+            regexp {^\s*COMPONENTS\s+(\d+)\s*;} $line -> count
+            continue
+        }
+        if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+            break
+        }
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> instance master]} {
+            lappend instances [list $instance $master]
+        }
+    }
+    close $channel
+    if {$count eq ""} {
+        error "no COMPONENTS section"
     }
     if {[llength $instances] != $count} {
         error "COMPONENTS says $count, found [llength $instances]"
@@ -142,6 +153,50 @@ proc odb_contents {path} {
     return [list $library $instances]
 }
 
+# GDS: every cell but the top and the via cells that the DEF import makes is a
+# master. KLayout lists the cells.
+set gds_lister {
+import sys
+import klayout.db
+layout = klayout.db.Layout()
+layout.read(sys.argv[1])
+for cell in layout.top_cells():
+    print("TOP", cell.name)
+for cell in layout.each_cell():
+    print("CELL", cell.name)
+print("END")
+}
+proc gds_cells {path} {
+    global gds_lister env
+    set python [expr {[info exists env(PYTHON_EXE)] ? $env(PYTHON_EXE) : "python3"}]
+    set output [exec $python -c $gds_lister [file normalize $path] 2>@1]
+    if {![regexp -line {^END$} $output]} {
+        error "KLayout did not finish reading the GDS"
+    }
+    set tops {}
+    set instances {}
+    foreach line [split $output "\n"] {
+        if {[regexp {^TOP (\S+)$} $line -> name]} {
+            lappend tops $name
+        } elseif {[regexp {^CELL (\S+)$} $line -> name] && $name ni $tops && ![string match VIA_* $name]} {
+            lappend instances [list $name $name]
+        }
+    }
+    if {[llength $tops] != 1} {
+        error "[llength $tops] top cells ($tops)"
+    }
+    return [list $tops $instances]
+}
+
+# LEF: it instantiates nothing, so its macros stand as its own modules
+proc lef_macros {path} {
+    set macros {}
+    foreach {match name} [regexp -all -inline -line {^\s*MACRO\s+(\S+)} [read_text $path]] {
+        lappend macros [list $name $name]
+    }
+    return $macros
+}
+
 if {![llength $paths]} {
     puts "FAIL no file given"
     exit 1
@@ -154,6 +209,7 @@ foreach path $paths {
     }
     set own_modules {}
     set library {}
+    set unit instances
     if {[catch {
         switch -glob -- $path {
             *.v - *.sv - *.vg {
@@ -165,6 +221,15 @@ foreach path $paths {
             *.odb {
                 lassign [odb_contents $path] library instances
             }
+            *.gds {
+                lassign [gds_cells $path] own_modules instances
+                set unit "cells besides the top and vias"
+            }
+            *.lef {
+                set unit macros
+                set instances [lef_macros $path]
+                set own_modules [lmap entry $instances {lindex $entry 0}]
+            }
             default {
                 error "unknown kind of file"
             }
@@ -174,7 +239,7 @@ foreach path $paths {
         continue
     }
     if {![llength $instances]} {
-        fail "$path: no instance found"
+        fail "$path: no $unit found"
         continue
     }
 
@@ -204,7 +269,10 @@ foreach path $paths {
     }
     if {[llength $failures] == $failed_before} {
         set summary [join [lmap {master count} $macros {format "%d %s" $count $master}] ", "]
-        puts "PASS $path: [llength $instances] instances, all masters in the restricted platform ($summary)"
+        if {$summary ne ""} {
+            set summary " ($summary)"
+        }
+        puts "PASS $path: [llength $instances] $unit, all masters in the restricted platform$summary"
     }
 }
 
