@@ -96,10 +96,13 @@ SIGNOFF_CORES ?= 12
 .PHONY: signoff-run
 signoff:
 	$(MAKE) -k signoff-run check-withdrawn check-floorplan check-clock-tree \
-	    check-clock-tree-selftest checks-final checks-selftest check-four-state views
+	    check-clock-tree-selftest checks-final checks-selftest check-four-state views \
+	    $(HANDOFF_CHECKS) picture
 
+# The full run writes its figures to runs/signoff.csv, which is committed.
+SIGNOFF_FLAGS ?= --record
 signoff-run: $(filter-out check-% views,$(SIGNOFF_INPUTS))
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Protocol models, outside CI
 .PHONY: model

@@ -389,8 +389,22 @@ The macro clock pins hang on the register tree behind at most one gate level, th
 bank slice's region gate, and there is no separate macro tree and no deliberate
 clock offset. The 50 ps macro hold is met by delay cells at the drivers of the
 macro inputs (about 1,500 nets), which are budgeted before clock tree synthesis.
-Flops and clock buffers are LVT. SLVT is used only where timing repair needs it,
-within 25% of cells.
+Flops are LVT. The tree's buffers and gates are SLVT, because an LVT stage costs
+about 40 ps at the slow corner and the far banks lie five to seven stages from
+the port: with LVT the latest register was clocked at 352 ps on placement
+estimates, with SLVT at 302 ps. The delay buffers that balance the tree stay LVT.
+Elsewhere SLVT is used only where timing repair needs it, within 25% of cells.
+
+Each root gate drives its unit through a trunk of repeaters every 130 um. A leaf
+driver clocks at most 12 registers within 24 um (half perimeter), so that no
+clock pin sees a long leaf wire. The tree is balanced twice: at the tree stage
+on placement estimates, and again on global-route parasitics, because the
+routed clock nets land on other layers than the estimate assumes and moved the
+arrivals by 20 to 30 ps either way. Each balance delays every gate and buffer of
+the tree by whole LVT buffers until its latest register meets the latest
+register of the clock, and then sizes each leaf driver down as far as its
+registers stay within that target and its slew within 65 ps at the slow corner,
+which gives steps finer than a buffer.
 
 Floorplan
 ---------

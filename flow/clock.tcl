@@ -24,8 +24,15 @@ proc output_net {inst} {
   return NULL
 }
 
+# get_pins matches a pattern against every instance, so the exact lookup is
+# used in the loops over the tree.
 proc sta_pin {iterm} {
-  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    set pin [get_pins $name]
+  }
+  return $pin
 }
 
 proc pin_location {iterm} {
@@ -44,11 +51,11 @@ proc is_clock_cell {inst} {
 
 # Insertion points
 #
-# Gates, register groups, macro drivers and leaf buffers can each be
-# delayed on their own. They are found by their names, so that the routing
-# stage finds the same points as the tree stage.
+# Every gate and buffer of the tree can be delayed on its own, down to the
+# leaf drivers, so that a late branch inside a built subtree does not hold
+# its early neighbours back. Delay buffers and hold padding are no points.
 proc is_insertion_point {inst} {
-  expr {[is_gate $inst] || [regexp {(_registers|_clock|_leaf_[0-9]+)$} [$inst getName]]}
+  expr {[is_clock_cell $inst] && ![regexp {^(clock_delay|port_hold)} [$inst getName]]}
 }
 
 proc sinks_below {inst} {
@@ -116,6 +123,59 @@ proc report_clock_spread {title} {
   }
 }
 
+# Latest sink arrival below every tree cell of one clock, in one walk
+proc latest_below {port} {
+  set block [ord::get_db_block]
+  set order {}
+  set children [dict create]
+  set own [dict create]
+  set frontier [list [[$block findBTerm $port] getNet]]
+  set drivers [list {}]
+  while {[llength $frontier] > 0} {
+    set next {}
+    set next_drivers {}
+    foreach net $frontier driver $drivers {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[is_register $load] || [[$load getMaster] isBlock]} {
+          set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+          if {![string is double -strict $arrival]} {
+            error "no clock arrival at [$load getName]"
+          }
+          if {$driver ne {}} {
+            dict set own $driver [expr {max([dict get $own $driver], $arrival)}]
+          }
+        } elseif {[is_clock_cell $load]} {
+          lappend order $load
+          dict set own $load -1e30
+          dict lappend children $driver $load
+          set output [output_net $load]
+          if {$output ne "NULL"} {
+            lappend next $output
+            lappend next_drivers $load
+          }
+        }
+      }
+    }
+    set frontier $next
+    set drivers $next_drivers
+  }
+  set latest [dict create]
+  foreach inst [lreverse $order] {
+    set value [dict get $own $inst]
+    if {[dict exists $children $inst]} {
+      foreach child [dict get $children $inst] {
+        set value [expr {max($value, [dict get $latest $child])}]
+      }
+    }
+    dict set latest $inst $value
+  }
+  return $latest
+}
+
 # Insertion points of one clock, parents ahead of children
 proc insertion_points {port} {
   set block [ord::get_db_block]
@@ -145,32 +205,107 @@ proc insertion_points {port} {
   return $points
 }
 
+# Delay buffer ahead of a clock input
+#
+# The buffer is made in the database. The resizer's insert_buffer would
+# re-estimate the parasitics and rebuild the clock network after every
+# buffer, which takes minutes for a thousand of them.
+proc insert_clock_delay {input master_name} {
+  set block [ord::get_db_block]
+  set name clock_delay_[incr ::clock_delay_count]
+  while {[$block findInst $name] ne "NULL"} {
+    set name clock_delay_[incr ::clock_delay_count]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set source [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  lassign [pin_location $input] x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+set ::clock_delay_count 0
+
+# Leaf drivers of a clock: tree cells whose loads are all sinks
+proc leaf_drivers {port} {
+  set leaves {}
+  foreach point [insertion_points $port] {
+    set inst [lindex $point 0]
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set others [lmap iterm $loads \
+      {expr {[is_register [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
+    if {[llength $loads] > 0 && [llength $others] == 0 && [leaf_family [[$inst getMaster] getName]] ne {}} {
+      lappend leaves [list $inst [lmap iterm $loads {sta_pin $iterm}]]
+    }
+  }
+  return $leaves
+}
+
 # Clock balance
 #
-# Each point is delayed by whole buffers, working down from the port, until
-# the latest sink below it meets the target. A pass counts buffers low, and
-# the next one fills what is left once they are placed. Drivers that clock
-# registers alone are then sized down where their sinks are still early,
-# which gives steps finer than a buffer. The sink slew stays under the cap.
-proc balance_clock {port target step_master step passes sink_slew_cap} {
+# The leaf drivers start at full strength, which shortens the latest
+# branches, and the latest sink of the clock sets the target. Each point is
+# then delayed by whole buffers, working down from the port, until the
+# latest sink below it meets the target. A pass counts buffers low, and the
+# next one fills what is left once they are placed. Last, each leaf driver
+# takes the weakest size that keeps its sinks within the target and the
+# slew cap, which gives steps finer than a buffer.
+proc balance_clock {port step_master step passes sink_slew_cap} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+
+  begin_clock_edit
+  set leaves [leaf_drivers $port]
+  puts "Clock $port: [llength $leaves] leaf drivers"
+  foreach leaf $leaves {
+    set inst [lindex $leaf 0]
+    $inst swapMaster [[ord::get_db] findMaster [lindex [leaf_family [[$inst getMaster] getName]] 0]]
+  }
+  detailed_placement
+  update_clock_parasitics
+
   set points [insertion_points $port]
+  set target [tcl::mathfunc::max {*}[dict values [latest_below $port]]]
+  if {$target < 0} {
+    error "no sink arrival found below $port"
+  }
+  puts [format "Clock %s: %d insertion points, %d leaf drivers at full strength, target %.1f ps" \
+    $port [llength $points] [llength $leaves] $target]
   set total 0
-  foreach pass [lsort -integer [lrange {1 2 3 4 5 6} 0 [expr {$passes - 1}]]] {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    # Counts come from one timing state, and the buffers go in after, since
+    # each insertion would otherwise retime the clock below it.
+    begin_clock_edit
+    set below [latest_below $port]
     set added [dict create {} 0.0]
-    set inserted 0
+    set counts {}
     foreach point $points {
       lassign $point inst parent
       set above [dict get $added $parent]
-      set gap [expr {$target - [latest [sinks_below $inst]] - $above}]
+      set gap [expr {$target - [dict get $below $inst] - $above}]
+      if {[dict get $below $inst] < 0} {
+        set gap 0
+      }
       set count [expr {max(0, int(floor($gap / $step)))}]
       dict set added $inst [expr {$above + $count * $step}]
+      if {$count > 0} {
+        lappend counts $inst $count
+      }
+    }
+    set inserted 0
+    foreach {inst count} $counts {
       set input [expr {[is_gate $inst] ? [clock_pin $inst] : [$inst findITerm A]}]
-      lassign [pin_location $input] x y
       for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $step_master -load_pins [sta_pin $input] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_delay
+        insert_clock_delay $input $step_master
       }
       incr inserted $count
     }
@@ -184,48 +319,52 @@ proc balance_clock {port target step_master step passes sink_slew_cap} {
   }
 
   # Fine steps on the leaf drivers
+  begin_clock_edit
   set resized 0
-  foreach point $points {
-    set inst [lindex $point 0]
-    set net [output_net $inst]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 0 || [llength [lmap iterm $loads \
-        {expr {[is_register [$iterm getInst]] ? [continue] : $iterm}}]] > 0} {
-      continue
-    }
-    set sinks [lmap iterm $loads {sta_pin $iterm}]
-    set family [leaf_family [[$inst getMaster] getName]]
-    if {$family eq {}} {
-      continue
-    }
-    set best [$inst getMaster]
-    foreach name $family {
-      set master [[ord::get_db] findMaster $name]
-      if {$master eq "NULL"} {
-        continue
-      }
+  foreach leaf $leaves {
+    lassign $leaf inst sinks
+    set family [lmap name [leaf_family [[$inst getMaster] getName]] {[ord::get_db] findMaster $name}]
+    set best [lindex $family 0]
+    foreach master $family {
       $inst swapMaster $master
-      set arrival [latest $sinks]
       set slew 0.0
       foreach pin $sinks {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
       }
-      if {$arrival <= $target && $slew <= $sink_slew_cap} {
-        set best $master
-      } else {
+      if {[latest $sinks] > $target || $slew > $sink_slew_cap} {
         break
       }
+      set best $master
     }
-    if {[$inst getMaster] ne $best} {
-      $inst swapMaster $best
-    }
-    if {[$best getName] ne [lindex $family 0]} {
+    $inst swapMaster $best
+    if {$best ne [lindex $family 0]} {
       incr resized
     }
   }
   detailed_placement
   update_clock_parasitics
-  puts [format "Clock %s: %d delay buffers, %d leaf drivers sized down" $port $total $resized]
+
+  # Rerouted leaf nets move some arrivals by a few picoseconds, so leaves
+  # that now pass the target step back toward full strength.
+  begin_clock_edit
+  set restored 0
+  foreach leaf $leaves {
+    lassign $leaf inst sinks
+    if {[latest $sinks] <= $target} {
+      continue
+    }
+    set family [lmap name [leaf_family [[$inst getMaster] getName]] {[ord::get_db] findMaster $name}]
+    set position [lsearch -exact $family [$inst getMaster]]
+    while {$position > 0 && [latest $sinks] > $target} {
+      $inst swapMaster [lindex $family [incr position -1]]
+    }
+    incr restored
+  }
+  detailed_placement
+  update_clock_parasitics
+  puts "Clock $port: $restored leaf drivers stepped back toward full strength"
+  puts [format "Clock %s: %d delay buffers toward %.1f ps, %d of %d leaf drivers sized down" \
+    $port $total $target $resized [llength $leaves]]
   return $total
 }
 
@@ -236,11 +375,10 @@ proc leaf_family {name} {
   }
   foreach family {
     {ICGx8DC ICGx6p67DC ICGx5p33DC ICGx4DC ICGx3 ICGx2}
-    {BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx3 BUFx2}
+    {BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
   } {
-    set first [lsearch -exact $family $cell]
-    if {$first >= 0} {
-      return [lmap cell [lrange $family $first end] {expr {"${cell}_$suffix"}}]
+    if {[lsearch -exact $family $cell] >= 0} {
+      return [lmap cell $family {expr {"${cell}_$suffix"}}]
     }
   }
   return {}

@@ -414,14 +414,57 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffers \
   -sink_clustering_max_diameter 30 -repair_clock_nets
 set_dont_use $dont_use_cells
 step_done clock_tree_synthesis
+
+# Wide leaves of the built trees
+#
+# The tree builder clusters up to 20 registers under a leaf buffer, and in
+# the pool they are spread so far that the arrivals under one buffer differ
+# by 40 ps. Those leaves are split as the gates' leaves are, and the parts'
+# buffers take the place of the leaf buffer, so that no level is added.
+set split_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set registers [lmap iterm $loads {expr {[is_register [$iterm getInst]] ? $iterm : [continue]}}]
+  if {[llength $registers] == 0 || [llength $registers] != [llength $loads]} {
+    continue
+  }
+  set parts [split_leaf $registers $leaf_direct [expr {$leaf_span * $dbu}]]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set index 0
+  foreach part $parts {
+    set buffer [new_driver $leaf_buffer_master [plain [$inst getName]]_leaf_[incr index] $input]
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect [output_net $buffer]
+    }
+    place_at $buffer {*}[centroid $part] PLACED
+    incr leaf_buffers
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr split_leaves
+}
+puts "Tree leaves split: $split_leaves, $leaf_buffers leaf buffers in all"
 detailed_placement
 
 # Clock balance
 #
 # The trees of different gates are built apart and arrive at different
-# times. Every gate, register group, macro driver and leaf buffer is an
-# insertion point, delayed until its latest sink meets the latest sink of
-# the whole clock. The routing stage balances again on its own parasitics.
+# times. Every gate and buffer is an insertion point, delayed until its
+# latest sink meets the latest sink of the whole clock. The routing stage
+# balances again on its own parasitics.
+proc begin_clock_edit {} {
+}
 proc update_clock_parasitics {} {
   estimate_parasitics -placement
 }
@@ -438,11 +481,7 @@ foreach port $clock_ports {
 }
 
 foreach port $clock_ports {
-  set target 0
-  foreach point [insertion_points $port] {
-    set target [expr {max($target, [latest [sinks_below [lindex $point 0]]])}]
-  }
-  balance_clock $port $target $delay_master $delay_step 4 $sink_slew_cap
+  balance_clock $port $delay_master $delay_step 4 $sink_slew_cap
 }
 report_clock_spread "after balancing"
 foreach port $clock_ports {

@@ -12,8 +12,11 @@ $(STAMPS)/scan.sha: $(STAMPS)/place.sha FORCE
 $(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/scan.sha flow/cts.tcl flow/clock.tcl)
 
-$(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
+$(STAMPS)/balance.sha: $(STAMPS)/cts.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/cts.sha flow/route.tcl flow/clock.tcl)
+
+$(STAMPS)/grt.sha: $(STAMPS)/balance.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/balance.sha flow/route.tcl flow/clock.tcl)
 
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/grt.sha)
@@ -42,11 +45,17 @@ $(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sha | $(LAYOUT)/3_3_scan.odb
 	grep -E "^Step|^  (clk|reg_clk) |^Clock .* pass|^worst slack|^tns|^Design area" $(LAYOUT_LOGS)/4_cts.log
 
 # Routing runs on eight threads.
-$(LAYOUT)/5_1_grt.odb $(LAYOUT)/5_2_route.odb: OPENROAD_RUN = openroad -exit -no_init -threads $(ROUTE_THREADS)
+$(LAYOUT)/5_0_balance.odb $(LAYOUT)/5_1_grt.odb $(LAYOUT)/5_2_route.odb: OPENROAD_RUN = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
-$(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sha | $(LAYOUT)/4_cts.odb
+# The tree is balanced again on global-route parasitics, then repaired from
+# a fresh global route.
+$(LAYOUT)/5_0_balance.odb: $(STAMPS)/balance.sha | $(LAYOUT)/4_cts.odb
+	$(call layout_run,flow/route.tcl,5_0_balance,ROUTE_PART=balance)
+	grep -E "^Step|^Clock|^  (clk|reg_clk) " $(LAYOUT_LOGS)/5_0_balance.log
+
+$(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sha | $(LAYOUT)/5_0_balance.odb
 	$(call layout_run,flow/route.tcl,5_1_grt,ROUTE_PART=global)
-	grep -E "^Step|GRT-0096|^Timing after|^Corner|^worst slack|^tns|^Design area" $(LAYOUT_LOGS)/5_1_grt.log
+	grep -E "^Step|GRT-0096|^Timing after|^Corner|^  (clk|reg_clk) |^worst slack|^tns|^Design area|^Port hold" $(LAYOUT_LOGS)/5_1_grt.log
 
 $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sha | $(LAYOUT)/5_1_grt.odb
 	$(call layout_run,flow/route.tcl,5_2_route,ROUTE_PART=detail)
@@ -88,9 +97,10 @@ $(LAYOUT)/final.gds: $(STAMPS)/gds.sha | $(LAYOUT)/final.def
 	    { tail -30 $(LAYOUT_LOGS)/6_gds.log; rm -f $@; exit 1; }
 	! grep -E "^\[ERROR\]" $(LAYOUT_LOGS)/6_gds.log
 
-.PHONY: scan cts grt route eco finish gds
+.PHONY: scan cts balance grt route eco finish gds
 scan: $(LAYOUT)/3_3_scan.odb
 cts: $(LAYOUT)/4_cts.odb
+balance: $(LAYOUT)/5_0_balance.odb
 grt: $(LAYOUT)/5_1_grt.odb
 route: $(LAYOUT)/5_2_route.odb
 eco: $(LAYOUT)/5_3_eco.odb

@@ -20,10 +20,10 @@ foreach file $liberty_files {
   read_liberty -corner slow $file
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
-if {$part eq "global"} {
-  read_db $results_dir/4_cts.odb
-} else {
-  read_db $results_dir/5_1_grt.odb
+switch $part {
+  balance {read_db $results_dir/4_cts.odb}
+  global {read_db $results_dir/5_0_balance.odb}
+  default {read_db $results_dir/5_1_grt.odb}
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -49,40 +49,44 @@ proc report_routed_timing {title} {
   report_design_area
 }
 
-if {$part eq "global"} {
-  # Global route
+# Global route
+if {$part ne "detail"} {
   set routing_adjustment 0.25
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   pin_access
-  global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+  global_route -congestion_report_file $reports_dir/congestion_$part.rpt -verbose
   step_done global_route
   estimate_parasitics -global_routing
-  report_routed_timing "global route"
+}
 
+set clock_ports {clk reg_clk}
+if {$part eq "balance"} {
   # Clock balance on global-route parasitics
+  #
+  # It runs in a session of its own. After its incremental routing, the
+  # resizer in the same session stops on an inconsistent parasitics state
+  # (EST-0104), so repair starts from a fresh global route.
   #
   # The tree stage balanced on placement estimates, which the routed clock
   # nets miss by about 20 ps either way. The early branches are delayed
   # again here, on the wires that detailed routing will follow.
-  set clock_ports {clk reg_clk}
+  proc begin_clock_edit {} {
+    global_route -start_incremental
+  }
   proc update_clock_parasitics {} {
     global_route -end_incremental
     estimate_parasitics -global_routing
-    global_route -start_incremental
   }
   report_clock_spread "at global route"
-  global_route -start_incremental
   foreach port $clock_ports {
-    set target 0
-    foreach point [insertion_points $port] {
-      set target [expr {max($target, [latest [sinks_below [lindex $point 0]]])}]
-    }
-    balance_clock $port $target BUFx2_ASAP7_75t_L 35.0 3 65.0
+    balance_clock $port BUFx2_ASAP7_75t_L 35.0 3 65.0
   }
-  global_route -end_incremental -congestion_report_file $reports_dir/congestion_balance.rpt
-  estimate_parasitics -global_routing
   report_clock_spread "after balancing at global route"
   step_done clock_balance
+  write_db $results_dir/5_0_balance.odb
+} elseif {$part eq "global"} {
+  report_clock_spread "at global route after balancing"
+  report_routed_timing "global route"
 
   # Repair on global route parasitics
   #
