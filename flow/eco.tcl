@@ -30,10 +30,11 @@ set_false_path -setup -from [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # Extracted parasitics, read once for each corner
+define_process_corner -ext_model_index 0 X
 proc extract_and_read {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [platform_file rcx_patterns.rules]
   set spef $::results_dir/$name.spef
   write_spef $spef
@@ -79,7 +80,7 @@ set before [placement_snapshot]
 #
 # These are the last few misses of a layout closed at global route. Margins
 # are small, since the parasitics are the ones that sign-off reads.
-global_route -start_incremental
+set_flow_parasitics
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
@@ -114,8 +115,11 @@ check_placement -verbose
 
 # Nets to reroute
 #
-# Every net on a new, resized, moved or reconnected cell loses its wires and is routed
-# again. The rest of the layout keeps its routing.
+# Rerouting only the touched nets in this session made the detailed router
+# report 1.6 million markers on its first pass (twice, on two layouts),
+# because a global route in a new session does not match the wires already
+# laid. So every signal net loses its wires, and the repaired placement is
+# routed again from a global route of its own, as in the routing stages.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set id [$inst getId]
@@ -129,17 +133,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "ECO: %d cells changed or added, %d nets to reroute" [llength $changed] [dict size $touched]]
-dict for {id net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts [format "ECO: %d cells changed or added, %d nets touched" [llength $changed] [dict size $touched]]
+if {[dict size $touched] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  pin_access
+  global_route -congestion_report_file $reports_dir/congestion_eco.rpt
 }
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
 step_done global_route
 
-# Detailed route of the touched nets
+# Detailed route
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
   step_done detailed_route
