@@ -94,7 +94,11 @@ says planned, the run needs the final layout and has not been made.
        by delay cells with no clock offset.
      - project floorplan check for the ``clk`` pin position (passes), project
        clock-tree check on the first routed layout (runs/03): at SS insertion
-       371 ps and skew 94 ps fail, the fast corner passes
+       371 ps and skew 94 ps fail, the fast corner passes. On the layout of
+       runs/06 (commit 7e82971, SLVT tree balanced again at global route) the
+       check measured 326.9 ps and 54.0 ps at SS and 229.3 ps and 58.6 ps at
+       FF, within the limits, but its verdict in that make run was lost to a
+       parallel self-test (see signoff/pending)
    * - R8
      - The latency figure could not pass as defined. A replayed update behind a
        re-center gives its record 12 cycles after accept, and backpressure has

@@ -6,15 +6,22 @@ corner with 5% derates and the specification's uncertainty. Hold is not judged
 before the clock tree. Figures that rest on the SRAMs' typical-only Liberty
 views (with a 10% derate) are estimates.
 
-======  ========  ===============  ========  ==========  ========  ==========  =====  ===========
-Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    DRC    Area (um2)
-======  ========  ===============  ========  ==========  ========  ==========  =====  ===========
-01      171b0bb   synthesis        \+423     0           n/a       n/a         n/a    33,112
-02      57a1cd6   placement        -7.4      -26.1       n/a       0           n/a    34,519
-03      090a71a   GDS, sign-off    -24.9     -951        -19.0     0           0      34,833
-======  ========  ===============  ========  ==========  ========  ==========  =====  ===========
+======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
+Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    DRC     Area (um2)
+======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
+01      171b0bb   synthesis        \+423     0           n/a       n/a         n/a     33,112
+02      57a1cd6   placement        -7.4      -26.1       n/a       0           n/a     34,519
+03      090a71a   GDS, sign-off    -24.9     -951        -19.0     0           0       34,833
+05      384cb59   global route     \+35.7    0           \+10.0    0           n/a     34,879
+05      384cb59   detailed route   \+4.6     0           \+3.1     0           0       34,879
+06      7e82971   ECO, sign-off    -16.9     -16.9       -6.9      0           27,000  34,880
+======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
 Run 02 slack is after repair, with global-route parasitics. Run 03 figures
 come from the sign-off command on the extracted routed layout (hold at SS).
-Records: 01 (synthesis and window depth), 02 (placement), 03 (first full pass).
+Run 05 figures at global route are after repair, and those after detailed
+route come from extraction and a partial sign-off run on that database. Run 06
+counts routing markers from the sign-off command. Records: 01 (synthesis and
+window depth), 02 (placement), 03 (first full pass), 04 (RTL freeze), 05
+(closure of the clock tree, repair and the ECO), 06 (sign-off after the ECO).

@@ -9,40 +9,50 @@ SRAM macros: the window store is sixteen `fakeram7_64x256` macros, four deep in
 each of four banks, because the memory release withdraws the 256x256 shape that
 the store was first planned on.
 
-![Routed layout](runs/asana_book_routed.png)
-
-The design is **not signed off**. The first full pass (runs/03) built the routed
-database and GDS from a clean checkout and ran the sign-off command in both
-modes: 22 checks pass, including DRC, LVS, routing, IR drop, equivalence and
-gate-level simulation. Setup and hold slack, clock-pin slew, signal slew,
-clock skew and insertion delay are still over their limits and wait for an ECO on the routed
-database. Every miss is listed in `signoff/pending`.
+The design is **not signed off**. Release 1.0 is the commit that lands with
+this README; its layout and figures come from `make signoff` at commit 7e82971
+(runs/06), and the commits after it change only documents, the pending list,
+the run record and one unrun fix to the ECO script. That run gave SIGNOFF FAIL
+with 22 checks passing. The routed database before the ECO (runs/05) passed
+setup (+4.6 ps) and hold (+3.1 ps), but the ECO had to reroute every net, which
+cost 21 ps of setup and 10 ps of hold, and its database lost the router's
+patches, which fails routing, DRC and LVS. Clock-pin slew is over 60 ps on 32
+pins under four pool leaf buffers. Every miss stands in `signoff/pending` with
+its figure and cause.
 
 ## Targets and results
 
-Figures are from the sign-off run of runs/03 unless the run column says
+Figures are from runs/06 (commit 7e82971) unless the run column says
 otherwise. Those that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup -24.9 ps, **missed** | runs/03 |
-| Hold, every corner and mode | 0 ps | -19.0 ps at SS, -8.7 ps at FF, **missed** | runs/03 |
-| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload` |
-| Latency, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, every run |
+| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup -16.9 ps, **missed** (+4.6 ps before the ECO, runs/05) | runs/06 |
+| Hold, every corner and mode | 0 ps | -6.9 ps at FF, **missed** (+3.1 ps before the ECO) | runs/06 |
+| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/06 |
+| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/06 |
 | Ingress stall of one re-center | at most 8 cycles | 6 cycles | bench, worst run |
-| Macros | 22 | 22 (16 + 5 + 1), no withdrawn shape | runs/03 |
-| Placed cells | about 50,000 | 46,856 | runs/03 |
-| Starting utilization | 52% | 51.99% (53.6% as placed) | runs/03 |
-| Outline | 1:1.5 | core 208.224 x 312.390 um | runs/02 |
-| Clock skew at registers | 80 ps | 87.8 ps (sign-off), 94 ps at SS (own check), **missed** | runs/03 |
-| Clock insertion delay | 350 ps | 288.5 ps mean (sign-off), 371 ps latest at SS (own check), **missed** | runs/03 |
-| Clock-pin slew at TT (sign-off) | 60 ps | 141.3 ps, **missed** | runs/03 |
-| Flops behind clock gates | at least 90% | 96.9% (4,528 of 4,674) | own check, runs/03 |
-| Idle standard-cell power | at most 15% of full load | 5.5% | own check, runs/03 |
-| SLVT share | at most 25% of cells | 6.5% | runs/03 |
-| Static IR drop per rail | 3% | 1.09% (estimate) | runs/03 |
-| Routing | signals M2 to M7, power M8 and M9 | 0 DRC markers judged, no open or short | runs/03 |
-| Uncertainty, port budgets, drivers, loads | as locked | met in the SDC, judged by the sign-off run | runs/03 |
+| Macros | 22 | 22 (16 + 5 + 1), no withdrawn shape in netlists and databases | runs/06 |
+| Placed cells | about 50,000 | 47,637 | runs/06 |
+| Starting utilization | 52% | 51.99% (53.6% as placed) | runs/06 |
+| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2) | runs/06 |
+| Clock skew at registers | 80 ps | 55.0 ps (sign-off), 54.0 ps at SS and 58.6 ps at FF (own check) | runs/06 |
+| Clock insertion delay | 350 ps | 275.0 ps mean (sign-off), 326.9 ps latest at SS (own check) | runs/06 |
+| Clock-pin slew at TT (sign-off) | 60 ps | 121.6 ps on 32 of 4,674 pins, **missed** | runs/06 |
+| Signal slew and capacitance | Liberty and SDC | met | runs/06 |
+| Routing, DRC, LVS | clean | 27,000 router markers and 8 wires missing from the GDS, **missed** | runs/06 |
+| Flops behind clock gates | at least 90% | 96.9% on runs/03; not rerun on runs/06 | runs/03 |
+| Idle standard-cell power | at most 15% of full load | 5.5% on runs/03; not rerun on runs/06 | runs/03 |
+| SLVT share | at most 25% of cells | 8.3% (3,955 of 47,637) | runs/06 |
+| Static IR drop per rail | 3% | 1.38% (9.6 mV, estimate) | runs/06 |
+| Power at the workload | | 92.1 mW, 80.3 mW of it in macros (estimate) | runs/06 |
+
+The scan shift, idle power, gate ratio and SLVT share checks, the hand-off
+views and their checks did not run on the layout of runs/06, because `make -j3
+signoff` raced on a shared stamp file (runs/06). `make signoff` must run
+without `-j`.
+
+![Routed layout of runs/06: macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
 
 ## Using the repository
 
