@@ -164,6 +164,8 @@ if {[dict size $touched] > 0} {
   }
 }
 
+# The database is written before extraction, which drops the router's
+# patches (minimum area and spacing fixes).
+write_db $results_dir/5_3_eco.odb
 extract_and_read 5_3_eco_after
 report_eco_timing "after the ECO, extracted"
-write_db $results_dir/5_3_eco.odb
