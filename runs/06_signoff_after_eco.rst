@@ -55,5 +55,8 @@ log files. The same race on a shared stamp file stopped the scan shift, idle
 power, gate ratio and SLVT share checks and built only the GDS of the hand-off
 views, so the views and their checks were not run on this layout. The
 withdrawn-shape check passed on the synthesized netlist, the placed and final
-databases, and the floorplan check passed. make signoff must run without
-``-j``.
+databases, and the floorplan check passed. ``make -k checks-final`` was then
+run alone on the same database and passed: scan shift 0 mismatches on all nine
+chains, four-state 0 unknown outputs and 24 of 24 records, idle power 6.0%
+(0.66 of 10.93 mW), 96.9% of flops gated, SLVT 8.3%. make signoff must run
+without ``-j``.

@@ -41,16 +41,18 @@ otherwise. Those that rest on the SRAMs' typical-only views are estimates.
 | Clock-pin slew at TT (sign-off) | 60 ps | 121.6 ps on 32 of 4,674 pins, **missed** | runs/06 |
 | Signal slew and capacitance | Liberty and SDC | met | runs/06 |
 | Routing, DRC, LVS | clean | 27,000 router markers and 8 wires missing from the GDS, **missed** | runs/06 |
-| Flops behind clock gates | at least 90% | 96.9% on runs/03; not rerun on runs/06 | runs/03 |
-| Idle standard-cell power | at most 15% of full load | 5.5% on runs/03; not rerun on runs/06 | runs/03 |
+| Flops behind clock gates | at least 90% | 96.9% (4,528 of 4,674) | own check, runs/06 |
+| Idle standard-cell power | at most 15% of full load | 6.0% (0.66 of 10.93 mW) | own check, runs/06 |
 | SLVT share | at most 25% of cells | 8.3% (3,955 of 47,637) | runs/06 |
 | Static IR drop per rail | 3% | 1.38% (9.6 mV, estimate) | runs/06 |
 | Power at the workload | | 92.1 mW, 80.3 mW of it in macros (estimate) | runs/06 |
 
-The scan shift, idle power, gate ratio and SLVT share checks, the hand-off
-views and their checks did not run on the layout of runs/06, because `make -j3
-signoff` raced on a shared stamp file (runs/06). `make signoff` must run
-without `-j`.
+In the `make -j3 signoff` of runs/06 a race on a shared stamp file stopped
+the scan shift, idle power, gate ratio and SLVT share checks, and built only
+the GDS of the hand-off views. The four checks were run again alone on the same
+database and pass (scan shift 0 mismatches on nine chains, four-state 0
+unknowns). The hand-off views and their checks were not built on this layout.
+`make signoff` must run without `-j`.
 
 ![Routed layout of runs/06: macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
 
