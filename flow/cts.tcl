@@ -421,7 +421,13 @@ step_done clock_tree_synthesis
 # the pool they are spread so far that the arrivals under one buffer differ
 # by 40 ps. Those leaves are split as the gates' leaves are, and the parts'
 # buffers take the place of the leaf buffer, so that no level is added.
+# The builder hangs a dummy load (clkload*) on some leaves to even out its
+# own branches. Such a load is no sink: it is removed with the split leaf,
+# since the balance below and at global route sets the arrivals again. In
+# run 05 four pool leaves kept their dummy loads, were not split and gave
+# 124 ps of clock-pin slew at the typical corner.
 set split_leaves 0
+set dummy_loads_removed 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
@@ -432,12 +438,17 @@ foreach inst [$block getInsts] {
   }
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set registers [lmap iterm $loads {expr {[is_register [$iterm getInst]] ? $iterm : [continue]}}]
-  if {[llength $registers] == 0 || [llength $registers] != [llength $loads]} {
+  set dummies [lmap iterm $loads {expr {[string match clkload* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}}]
+  if {[llength $registers] == 0 || [llength $registers] + [llength $dummies] != [llength $loads]} {
     continue
   }
   set parts [split_leaf $registers $leaf_direct [expr {$leaf_span * $dbu}]]
   if {[llength $parts] == 1} {
     continue
+  }
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+    incr dummy_loads_removed
   }
   set input [[$inst findITerm A] getNet]
   set index 0
@@ -454,7 +465,7 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $net
   incr split_leaves
 }
-puts "Tree leaves split: $split_leaves, $leaf_buffers leaf buffers in all"
+puts "Tree leaves split: $split_leaves, $leaf_buffers leaf buffers in all, $dummy_loads_removed dummy loads removed"
 detailed_placement
 
 # Clock balance

@@ -78,17 +78,21 @@ set before [placement_snapshot]
 
 # Repair on extracted parasitics
 #
-# These are the last few misses of a layout closed at global route. Margins
-# are small, since the parasitics are the ones that sign-off reads.
+# These are the last few misses of a layout closed at global route. The
+# repair has no margin: these parasitics read within a few picoseconds of
+# sign-off's (run 05: setup +4.6 ps and hold +3.1 ps in both), and the
+# reroute below moves timing by more than any margin would buy (run 06:
+# 21 ps of setup, 10 ps of hold). A layout that meets the limits here is
+# therefore left as routed.
 set_flow_parasitics
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 set port_inputs [lmap port [all_inputs] \
   {expr {[get_full_name $port] in {clk reg_clk rst_n reg_rst_n scan_en} ? [continue] : $port}}]
-pad_port_hold $port_inputs 20.0 HB1xp67_ASAP7_75t_L 3
+pad_port_hold $port_inputs 0.0 HB1xp67_ASAP7_75t_L 3
 set_dont_use $delay_cells
 step_done repair
 
@@ -165,7 +169,14 @@ if {[dict size $touched] > 0} {
 }
 
 # The database is written before extraction, which drops the router's
-# patches (minimum area and spacing fixes).
-write_db $results_dir/5_3_eco.odb
-extract_and_read 5_3_eco_after
-report_eco_timing "after the ECO, extracted"
+# patches (minimum area and spacing fixes). With nothing to repair, the
+# routed database is passed on as it is, byte for byte, since this session
+# has already extracted it.
+if {[dict size $touched] == 0} {
+  puts "ECO: nothing to repair; the routed database is passed on unchanged"
+  file copy -force $results_dir/5_2_route.odb $results_dir/5_3_eco.odb
+} else {
+  write_db $results_dir/5_3_eco.odb
+  extract_and_read 5_3_eco_after
+  report_eco_timing "after the ECO, extracted"
+}

@@ -61,8 +61,9 @@ $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sha | $(LAYOUT)/5_1_grt.odb
 	$(call layout_run,flow/route.tcl,5_2_route,ROUTE_PART=detail)
 	grep -E "^Entry|^Step|^Routing violations" $(LAYOUT_LOGS)/5_2_route.log
 
-# The ECO repairs the last misses on extracted parasitics and reroutes only
-# the nets that it touched.
+# The ECO repairs the last misses on extracted parasitics without margin.
+# With nothing to repair it passes the routed database on unchanged; after
+# a repair it reroutes every signal net from a fresh global route.
 $(LAYOUT)/5_3_eco.odb: OPENROAD_RUN = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 $(LAYOUT)/5_3_eco.odb: $(STAMPS)/eco.sha | $(LAYOUT)/5_2_route.odb

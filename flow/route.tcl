@@ -91,10 +91,20 @@ if {$part eq "balance"} {
   # Repair on global route parasitics
   #
   # Extraction reads setup about 25 ps worse and slew higher than these
-  # estimates, so the repair keeps margins of that size.
+  # estimates, so the repair keeps margins of that size. In run 05 the gap
+  # was 31 ps of setup and 7 ps of hold, so both margins are a little wider
+  # than that now.
+  #
+  # High-fanout select nets get a buffer tree. In run 05 a BUFx10 drove
+  # 101 bank-read select pins over 7 x 24 um; its routed net had 9.4 kohm of
+  # segments on the lower layers and extraction read 364 ps of slew at SS
+  # where global-route parasitics had read it within the 25% margin. A flow
+  # fanout limit of 64 splits such nets (84 nets had more loads in run 05).
+  # It is a flow setting only: the hand-off constraints have no fanout limit.
   set slew_margin 25
-  set setup_margin 30
-  set hold_margin 10
+  set setup_margin 40
+  set hold_margin 15
+  set_max_fanout 64 [current_design]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   global_route -start_incremental
   detailed_placement
