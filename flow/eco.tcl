@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] eco_vt.tcl]
 
 set reports_dir $results_dir/reports
 file mkdir $reports_dir
@@ -55,9 +56,24 @@ proc report_eco_timing {title} {
   report_checks -path_delay min -group_path_count 5 -format end
 }
 
+# The stage ends either in 5_3_eco.odb (after a reroute) or in a list of
+# threshold swaps that eco_apply.tcl applies to the routed database.
+set swap_list $results_dir/5_3_eco_swaps.txt
+file delete -force $swap_list $results_dir/5_3_eco.odb
+
 extract_and_read 5_3_eco_before
 report_eco_timing "of the routed layout, extracted"
 step_done extraction
+
+# Threshold swaps
+set original_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set original_masters [$inst getName] [[$inst getMaster] getName]
+}
+vt_swap_paths max L SL 0.0 10
+vt_swap_paths min SL L 0.0 10
+report_eco_timing "after threshold swaps"
+step_done threshold_swaps
 
 # Placement snapshot
 #
@@ -169,12 +185,24 @@ if {[dict size $touched] > 0} {
 }
 
 # The database is written before extraction, which drops the router's
-# patches (minimum area and spacing fixes). With nothing to repair, the
-# routed database is passed on as it is, byte for byte, since this session
-# has already extracted it.
+# patches (minimum area and spacing fixes). Without a placement change, the
+# swaps are applied to the routed database in a session of its own
+# (eco_apply.tcl), since this session has already extracted it.
 if {[dict size $touched] == 0} {
-  puts "ECO: nothing to repair; the routed database is passed on unchanged"
-  file copy -force $results_dir/5_2_route.odb $results_dir/5_3_eco.odb
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict get $original_masters $name] ne $master} {
+      lappend swaps [list $name $master]
+    }
+  }
+  set out [open $swap_list w]
+  foreach swap $swaps {
+    puts $out $swap
+  }
+  close $out
+  puts "ECO: no placement or wire change; [llength $swaps] threshold swaps for the routed database"
 } else {
   write_db $results_dir/5_3_eco.odb
   extract_and_read 5_3_eco_after

@@ -22,7 +22,7 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/grt.sha)
 
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/route.sha flow/eco.tcl flow/clock.tcl)
+	@$(call stamp,$@,$(STAMPS)/route.sha flow/eco.tcl flow/eco_vt.tcl flow/eco_apply.tcl flow/clock.tcl)
 
 $(STAMPS)/finish.sha: $(STAMPS)/eco.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/eco.sha flow/finish.tcl)
@@ -61,14 +61,18 @@ $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sha | $(LAYOUT)/5_1_grt.odb
 	$(call layout_run,flow/route.tcl,5_2_route,ROUTE_PART=detail)
 	grep -E "^Entry|^Step|^Routing violations" $(LAYOUT_LOGS)/5_2_route.log
 
-# The ECO repairs the last misses on extracted parasitics without margin.
-# With nothing to repair it passes the routed database on unchanged; after
-# a repair it reroutes every signal net from a fresh global route.
+# The ECO repairs the last misses on extracted parasitics without margin,
+# first by threshold swaps, which keep placement and wires. If nothing else
+# is needed, the swaps are applied to the routed database in a second
+# session; after any other repair every signal net is rerouted from a fresh
+# global route.
 $(LAYOUT)/5_3_eco.odb: OPENROAD_RUN = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 $(LAYOUT)/5_3_eco.odb: $(STAMPS)/eco.sha | $(LAYOUT)/5_2_route.odb
 	$(call layout_run,flow/eco.tcl,5_3_eco)
-	grep -E "^Timing|^Corner|^ECO|^Step|^Port hold" $(LAYOUT_LOGS)/5_3_eco.log
+	if [ -f $(LAYOUT)/5_3_eco_swaps.txt ]; then $(call layout_run,flow/eco_apply.tcl,5_3_eco_apply); fi
+	grep -E "^Timing|^Corner|^ECO|^Step|^Port hold|^Threshold" $(LAYOUT_LOGS)/5_3_eco.log
+	test -f $(LAYOUT)/5_3_eco.odb
 
 $(LAYOUT)/final.odb: $(STAMPS)/finish.sha | $(LAYOUT)/5_3_eco.odb
 	$(call layout_run,flow/finish.tcl,6_finish)
