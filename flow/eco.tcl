@@ -70,8 +70,8 @@ set original_masters [dict create]
 foreach inst [$block getInsts] {
   dict set original_masters [$inst getName] [[$inst getMaster] getName]
 }
-vt_swap_paths max L SL 0.0 10
-vt_swap_paths min SL L 0.0 10
+vt_swap_paths max L SL 3.0 3.0 10
+vt_swap_paths min SL L 3.0 3.0 10
 report_eco_timing "after threshold swaps"
 step_done threshold_swaps
 

@@ -5,10 +5,11 @@
 # extracted parasitics stay valid. The ECO therefore tries swaps first, and
 # places and reroutes only what they cannot mend.
 #
-# A setup miss swaps the LVT cells of the failing paths to SLVT, one path at
-# a time, and keeps a swap only where no hold slack falls below zero. A hold
-# miss swaps SLVT cells of the failing paths back to LVT where the setup
-# slack through the cell allows it.
+# A setup miss swaps the LVT cells of the failing paths to SLVT, and a hold
+# miss swaps the SLVT cells of the failing paths, and the clock driver of
+# their launching register, to LVT. A swap is kept only if the total
+# negative slack of its check improves and the worst slack of the other
+# check stays at or above zero (or where it already stood).
 
 proc vt_twin {master_name from to} {
   if {![string match "*_ASAP7_75t_$from" $master_name]} {
@@ -38,6 +39,42 @@ proc path_data_cells {path} {
   return $cells
 }
 
+# The clock cells above a path's launching register, leaf first. A later
+# launch mends a hold miss; it also delays the capture of the other
+# registers below the cell, which the total slack check below weighs. A cell
+# that the capture clock shares changes nothing and is refused.
+proc clock_input {inst} {
+  set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+  foreach iterm $inputs {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
+proc launch_clock_cells {path} {
+  set start [sta::sta_to_db_pin [get_property $path startpoint]]
+  if {$start eq "NULL"} {
+    return {}
+  }
+  set cells {}
+  set iterm [clock_input [$start getInst]]
+  while {$iterm ne "" && [llength $cells] < 16} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set iterm [clock_input $inst]
+  }
+  return $cells
+}
+
 proc worst_slacks {} {
   list [worst_slack -max -corner slow] [worst_slack -min -corner fast]
 }
@@ -48,27 +85,41 @@ proc swap_master {inst master_name} {
   replace_cell [get_cells [$inst getName]] $lib_cell
 }
 
-# Swaps the cells of the failing paths and keeps a swap only when the
-# worst slack of the other check stays at or above its floor.
-proc vt_swap_paths {check from to floor max_rounds} {
+# The shortfall of a check against a target: the sum of (slack - target)
+# over the endpoints below the target, in ps (zero when all meet it).
+proc shortfall {check corner target} {
+  set sum 0.0
+  foreach path [find_timing_paths -path_delay $check -corner $corner \
+      -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
+    set sum [expr {$sum + [get_property $path slack] - $target}]
+  }
+  return $sum
+}
+
+# Swaps the cells of the paths below the target slack of a check. A swap
+# stays only if it shrinks the check's shortfall and the worst slack of the
+# other check stays at or above the floor (or where it already stood).
+proc vt_swap_paths {check from to target floor max_rounds} {
   set swapped 0
-  set rejected [dict create]
+  set refused 0
   set other [expr {$check eq "max" ? "min" : "max"}]
   set corner [expr {$check eq "max" ? "slow" : "fast"}]
   set other_corner [expr {$check eq "max" ? "fast" : "slow"}]
-  # A swap may not take the other check below the floor, nor below where it
-  # already stands.
   set floor [expr {min($floor, [worst_slack -$other -corner $other_corner])}]
   for {set round 0} {$round < $max_rounds} {incr round} {
     set paths [find_timing_paths -path_delay $check -corner $corner \
-      -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0]
+      -group_path_count 50 -endpoint_path_count 1 -slack_max $target]
     if {[llength $paths] == 0} {
       break
     }
     # The paths are read out before any swap, since a swap invalidates them.
     set candidates {}
     foreach path $paths {
-      foreach inst [path_data_cells $path] {
+      set cells [path_data_cells $path]
+      if {$check eq "min"} {
+        lappend cells {*}[launch_clock_cells $path]
+      }
+      foreach inst $cells {
         if {[lsearch -exact $candidates $inst] < 0} {
           lappend candidates $inst
         }
@@ -78,13 +129,18 @@ proc vt_swap_paths {check from to floor max_rounds} {
     foreach inst $candidates {
       set master [[$inst getMaster] getName]
       set twin [vt_twin $master $from $to]
-      if {$twin eq "" || [dict exists $rejected [$inst getName]]} {
+      if {$twin eq ""} {
         continue
       }
+      set before [shortfall $check $corner $target]
+      if {$before == 0.0} {
+        break
+      }
       swap_master $inst $twin
-      if {[worst_slack -$other -corner $other_corner] < $floor} {
+      if {[worst_slack -$other -corner $other_corner] < $floor
+          || [shortfall $check $corner $target] <= $before + 0.01} {
         swap_master $inst $master
-        dict set rejected [$inst getName] 1
+        incr refused
         continue
       }
       incr swapped
@@ -94,7 +150,8 @@ proc vt_swap_paths {check from to floor max_rounds} {
       break
     }
   }
-  puts [format "Threshold swaps for %s: %d cells %s to %s, %d refused" \
-    [expr {$check eq "max" ? "setup" : "hold"}] $swapped $from $to [dict size $rejected]]
+  puts [format "Threshold swaps for %s: %d cells %s to %s, %d tries refused; worst %.1f ps against a target of %.1f ps" \
+    [expr {$check eq "max" ? "setup" : "hold"}] $swapped $from $to $refused \
+    [worst_slack -$check -corner $corner] $target]
   return $swapped
 }
