@@ -231,6 +231,52 @@ proc insert_clock_delay {input master_name} {
 }
 set ::clock_delay_count 0
 
+proc remove_clock_delay {buffer} {
+  set source [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $buffer ? [continue] : $iterm}}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# Shortening the latest branches
+#
+# Delay buffers of an earlier balance, on placement estimates, can sit above
+# the latest sinks once the wires are routed, and the balance would then
+# delay every other branch to them. Each round removes the delay buffers
+# above the sinks within a few picoseconds of the latest, until the latest
+# sink has none above it; the balance that follows starts from that target.
+proc trim_clock_delays {port margin rounds} {
+  set removed 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    begin_clock_edit
+    set below [latest_below $port]
+    set latest [tcl::mathfunc::max {*}[dict values $below]]
+    set late {}
+    dict for {inst arrival} $below {
+      if {[string match clock_delay* [$inst getName]] && $arrival >= $latest - $margin} {
+        lappend late $inst
+      }
+    }
+    puts [format "Clock %s trim round %d: latest %.1f ps, %d delay buffers above it" \
+      $port $round $latest [llength $late]]
+    if {[llength $late] == 0} {
+      break
+    }
+    foreach inst $late {
+      remove_clock_delay $inst
+      incr removed
+    }
+    update_clock_parasitics
+  }
+  puts "Clock $port: $removed delay buffers removed above the latest sinks"
+  return $removed
+}
+
 # Leaf drivers of a clock: tree cells whose loads are all sinks
 proc leaf_drivers {port} {
   set leaves {}

@@ -79,6 +79,10 @@ if {$part eq "balance"} {
   }
   report_clock_spread "at global route"
   foreach port $clock_ports {
+    trim_clock_delays $port 3.0 20
+  }
+  report_clock_spread "after removing delay buffers above the latest sinks"
+  foreach port $clock_ports {
     balance_clock $port BUFx2_ASAP7_75t_L 35.0 3 65.0
   }
   report_clock_spread "after balancing at global route"
