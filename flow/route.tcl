@@ -99,17 +99,38 @@ if {$part eq "balance"} {
   # was 31 ps of setup and 7 ps of hold, so both margins are a little wider
   # than that now.
   #
-  # High-fanout select nets get a buffer tree. In run 05 a BUFx10 drove
-  # 101 bank-read select pins over 7 x 24 um; its routed net had 9.4 kohm of
-  # segments on the lower layers and extraction read 364 ps of slew at SS
-  # where global-route parasitics had read it within the 25% margin. A flow
-  # fanout limit of 64 splits such nets (84 nets had more loads in run 05).
-  # It is a flow setting only: the hand-off constraints have no fanout limit.
+  # High-fanout select nets get a buffer tree with strong drivers. In run 05
+  # a BUFx10 drove 101 bank-read select pins over 7 x 24 um; its routed net
+  # had 9.4 kohm of segments on the lower layers and extraction read 364 ps
+  # of slew at SS where global-route parasitics had read it within the 25%
+  # margin. A fanout limit of 64 (run 07) made repair split such nets under
+  # BUFx2 drivers of 64 loads each, and extraction then read up to 420 ps.
+  # So the limit is 32 loads, and every buffer that drives more than 16
+  # loads is at least a BUFx6f. Both are flow settings only: the hand-off
+  # constraints have no fanout limit.
   set slew_margin 25
   set setup_margin 40
   set hold_margin 15
-  set_max_fanout 64 [current_design]
+  set_max_fanout 32 [current_design]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  set upsized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {$loads > 16 && [regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(S?L)$} [[$driver getMaster] getName] -> drive flavour]} {
+      $driver swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+      incr upsized
+    }
+  }
+  puts "High-fanout drivers upsized to BUFx6f: $upsized"
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
