@@ -72,6 +72,7 @@ foreach inst [$block getInsts] {
 }
 vt_swap_paths max L SL 3.0 3.0 10
 vt_swap_paths min SL L 3.0 3.0 10
+vt_swap_slew 3.0
 report_eco_timing "after threshold swaps"
 step_done threshold_swaps
 

@@ -155,3 +155,56 @@ proc vt_swap_paths {check from to target floor max_rounds} {
     [worst_slack -$check -corner $corner] $target]
   return $swapped
 }
+
+# Drivers of nets over the slew limit: an SLVT driver gives a faster edge on
+# the same wires. A swap stays only if the net's worst slew falls and setup
+# and hold stay at or above the floor (or where they already stood).
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc vt_swap_slew {floor} {
+  set count [sta::max_slew_violation_count]
+  if {$count == 0} {
+    puts "Threshold swaps for slew: no pin over its limit"
+    return 0
+  }
+  set limit [sta::max_slew_check_limit]
+  set setup_floor [expr {min($floor, [worst_slack -max -corner slow])}]
+  set hold_floor [expr {min($floor, [worst_slack -min -corner fast])}]
+  set swapped 0
+  set refused 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set before [net_worst_slew $net]
+    if {$before <= $limit} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    set twin [vt_twin $master L SL]
+    if {$twin eq ""} {
+      incr refused
+      continue
+    }
+    swap_master $inst $twin
+    if {[net_worst_slew $net] >= $before || [worst_slack -max -corner slow] < $setup_floor
+        || [worst_slack -min -corner fast] < $hold_floor} {
+      swap_master $inst $master
+      incr refused
+      continue
+    }
+    incr swapped
+  }
+  puts [format "Threshold swaps for slew: %d drivers L to SL, %d refused; %d pins over the limit before, %d after" \
+    $swapped $refused $count [sta::max_slew_violation_count]]
+  return $swapped
+}
