@@ -99,18 +99,37 @@ set before [placement_snapshot]
 # repair has no margin: these parasitics read within a few picoseconds of
 # sign-off's (run 05: setup +4.6 ps and hold +3.1 ps in both), and the
 # reroute below moves timing by more than any margin would buy (run 06:
-# 21 ps of setup, 10 ps of hold). A layout that meets the limits here is
-# therefore left as routed.
-set_flow_parasitics
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0 -repair_tns 100
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0
-set port_inputs [lmap port [all_inputs] \
-  {expr {[get_full_name $port] in {clk reg_clk rst_n reg_rst_n scan_en} ? [continue] : $port}}]
-pad_port_hold $port_inputs 0.0 HB1xp67_ASAP7_75t_L 3
-set_dont_use $delay_cells
+# 21 ps of setup, 10 ps of hold).
+#
+# The repair runs only when the extracted layout misses a limit. The
+# resizer does not use the extracted parasitics that the timer reads: it
+# reports EST-0027 and falls back to wire-load models. In run 08 it so
+# buffered a net that the extracted layout had within its slew limit, and
+# the two buffers set off a full reroute.
+set misses [dict create \
+  setup [expr {[worst_slack -max] < 0.0}] \
+  hold [expr {[worst_slack -min] < 0.0}] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count]]
+puts "ECO misses on extracted parasitics: $misses"
+if {[dict get $misses slew] > 0 || [dict get $misses capacitance] > 0} {
+  set_flow_parasitics
+  repair_design -slew_margin 0 -cap_margin 0
+}
+if {[dict get $misses setup]} {
+  set_flow_parasitics
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+if {[dict get $misses hold]} {
+  set_flow_parasitics
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 0
+  set port_inputs [lmap port [all_inputs] \
+    {expr {[get_full_name $port] in {clk reg_clk rst_n reg_rst_n scan_en} ? [continue] : $port}}]
+  pad_port_hold $port_inputs 0.0 HB1xp67_ASAP7_75t_L 3
+  set_dont_use $delay_cells
+}
 step_done repair
 
 # Legalize the new and resized cells only
