@@ -15,6 +15,9 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 05      384cb59   global route     \+35.7    0           \+10.0    0           n/a     34,879
 05      384cb59   detailed route   \+4.6     0           \+3.1     0           0       34,879
 06      7e82971   ECO, sign-off    -16.9     -16.9       -6.9      0           27,000  34,880
+07      2371e3a   global route     \+10.7    0           \+7.7     0           n/a     34,955
+07      2371e3a   detailed route   \+9.9     0           \+3.9     0           0       34,955
+08      0c7a9df   global route     \+16.4    0           \+13.5    0           n/a     35,067
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -22,6 +25,9 @@ Run 02 slack is after repair, with global-route parasitics. Run 03 figures
 come from the sign-off command on the extracted routed layout (hold at SS).
 Run 05 figures at global route are after repair, and those after detailed
 route come from extraction and a partial sign-off run on that database. Run 06
-counts routing markers from the sign-off command. Records: 01 (synthesis and
-window depth), 02 (placement), 03 (first full pass), 04 (RTL freeze), 05
-(closure of the clock tree, repair and the ECO), 06 (sign-off after the ECO).
+counts routing markers from the sign-off command. Run 07 figures after detailed route
+come from OpenROAD's extraction of the routed layout; that run stopped before
+its sign-off (run record 07). Records: 01 (synthesis and window depth), 02
+(placement), 03 (first full pass), 04 (RTL freeze), 05 (closure of the clock
+tree, repair and the ECO), 06 (sign-off after the ECO), 07 (dummy-load
+leaves, threshold swaps and trimming the tree), 08 (release run).
