@@ -95,10 +95,11 @@ says planned, the run needs the final layout and has not been made.
      - project floorplan check for the ``clk`` pin position (passes), project
        clock-tree check on the first routed layout (runs/03): at SS insertion
        371 ps and skew 94 ps fail, the fast corner passes. On the layout of
-       runs/06 (commit 7e82971, SLVT tree balanced again at global route) the
-       check measured 326.9 ps and 54.0 ps at SS and 229.3 ps and 58.6 ps at
-       FF, within the limits, but its verdict in that make run was lost to a
-       parallel self-test (see signoff/pending)
+       runs/08 (make signoff at commit e58d0f6, SIGNOFF PASS; the tree's
+       delay buffers above the latest sinks removed before the balance at
+       global route) the check passed in every corner and mode: clk
+       insertion 326.8 ps and skew 60.1 ps at SS, 223.1 ps and 54.7 ps at
+       FF, and 258.7 ps and 53.9 ps at TT in a session run by hand
    * - R8
      - The latency figure could not pass as defined. A replayed update behind a
        re-center gives its record 12 cycles after accept, and backpressure has

@@ -18,6 +18,7 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 07      2371e3a   global route     \+10.7    0           \+7.7     0           n/a     34,955
 07      2371e3a   detailed route   \+9.9     0           \+3.9     0           0       34,955
 08      0c7a9df   global route     \+16.4    0           \+13.5    0           n/a     35,067
+08      e58d0f6   ECO, sign-off    \+12.8    0           \+5.0     0           0       35,067
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -25,8 +26,9 @@ Run 02 slack is after repair, with global-route parasitics. Run 03 figures
 come from the sign-off command on the extracted routed layout (hold at SS).
 Run 05 figures at global route are after repair, and those after detailed
 route come from extraction and a partial sign-off run on that database. Run 06
-counts routing markers from the sign-off command. Run 07 figures after detailed route
-come from OpenROAD's extraction of the routed layout; that run stopped before
+counts routing markers from the sign-off command. Run 08 sign-off figures come from the
+sign-off command (SIGNOFF PASS); its ECO changed nothing. Run 07 figures after
+detailed route come from OpenROAD's extraction of the routed layout; that run stopped before
 its sign-off (run record 07). Records: 01 (synthesis and window depth), 02
 (placement), 03 (first full pass), 04 (RTL freeze), 05 (closure of the clock
 tree, repair and the ECO), 06 (sign-off after the ECO), 07 (dummy-load

@@ -9,52 +9,66 @@ SRAM macros: the window store is sixteen `fakeram7_64x256` macros, four deep in
 each of four banks, because the memory release withdraws the 256x256 shape that
 the store was first planned on.
 
-The design is **not signed off**. Release 1.0 is the commit that lands with
-this README; its layout and figures come from `make signoff` at commit 7e82971
-(runs/06), and the commits after it change only documents, the pending list,
-the run record and one unrun fix to the ECO script. That run gave SIGNOFF FAIL
-with 22 checks passing. The routed database before the ECO (runs/05) passed
-setup (+4.6 ps) and hold (+3.1 ps), but the ECO had to reroute every net, which
-cost 21 ps of setup and 10 ps of hold, and its database lost the router's
-patches, which fails routing, DRC and LVS. Clock-pin slew is over 60 ps on 32
-pins under four pool leaf buffers. Every miss stands in `signoff/pending` with
-its figure and cause.
+The design is **signed off**: `make signoff` at commit e58d0f6 (runs/08)
+ended in `SIGNOFF PASS asana_book: 28 passed` (not applicable: frozen,
+antenna, rebuilt, levels, faults, record), every project check that it runs
+passed, and `signoff/pending` is empty. Release 1.0 is the commit that lands
+with this README. The commits after e58d0f6 change only documents, the run
+records, the pending list (emptied before the run) and the figures that
+`--record` wrote to runs/signoff.csv.
 
 ## Targets and results
 
-Figures are from runs/06 (commit 7e82971) unless the run column says
-otherwise. Those that rest on the SRAMs' typical-only views are estimates.
+Figures are from runs/08 (make signoff, commit e58d0f6), from the sign-off
+command unless the run column names a project check. Those that rest on the
+SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup -16.9 ps, **missed** (+4.6 ps before the ECO, runs/05) | runs/06 |
-| Hold, every corner and mode | 0 ps | -6.9 ps at FF, **missed** (+3.1 ps before the ECO) | runs/06 |
-| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/06 |
-| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/06 |
-| Ingress stall of one re-center | at most 8 cycles | 6 cycles | bench, worst run |
-| Macros | 22 | 22 (16 + 5 + 1), no withdrawn shape in netlists and databases | runs/06 |
-| Placed cells | about 50,000 | 47,637 | runs/06 |
-| Starting utilization | 52% | 51.99% (53.6% as placed) | runs/06 |
-| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2) | runs/06 |
-| Clock skew at registers | 80 ps | 55.0 ps (sign-off), 54.0 ps at SS and 58.6 ps at FF (own check) | runs/06 |
-| Clock insertion delay | 350 ps | 275.0 ps mean (sign-off), 326.9 ps latest at SS (own check) | runs/06 |
-| Clock-pin slew at TT (sign-off) | 60 ps | 121.6 ps on 32 of 4,674 pins, **missed** | runs/06 |
-| Signal slew and capacitance | Liberty and SDC | met | runs/06 |
-| Routing, DRC, LVS | clean | 27,000 router markers and 8 wires missing from the GDS, **missed** | runs/06 |
-| Flops behind clock gates | at least 90% | 96.9% (4,528 of 4,674) | own check, runs/06 |
-| Idle standard-cell power | at most 15% of full load | 6.0% (0.66 of 10.93 mW) | own check, runs/06 |
-| SLVT share | at most 25% of cells | 8.3% (3,955 of 47,637) | runs/06 |
-| Static IR drop per rail | 3% | 1.38% (9.6 mV, estimate) | runs/06 |
-| Power at the workload | | 92.1 mW, 80.3 mW of it in macros (estimate) | runs/06 |
+| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup +12.8 ps | runs/08 |
+| Hold, every corner and mode | 0 ps | +5.0 ps at FF (+14.3 TT, +20.5 SS) | runs/08 |
+| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/08 |
+| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/08 |
+| Ingress stall of one re-center | at most 8 cycles | 6 cycles | bench, worst run, runs/08 |
+| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on netlists, databases and hand-off views | runs/08 |
+| Placed cells | about 50,000 | 49,034 | runs/08 |
+| Starting utilization | 52% | 51.99% (53.9% as placed) | runs/08 |
+| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2) | runs/08 |
+| Clock skew at registers | 80 ps | 55.3 ps (sign-off); clk 60.1 ps SS, 54.7 ps FF (own check) | runs/08 |
+| Clock insertion delay | 350 ps | 275.0 ps mean (sign-off); clk latest 326.8 ps SS, 223.1 ps FF (own check) | runs/08 |
+| Clock-pin slew at TT | 60 ps | 44.7 ps | runs/08 |
+| Signal slew and capacitance | Liberty and SDC | met | runs/08 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS passes | runs/08 |
+| Flops behind clock gates | at least 90% | 96.9% (4,528 of 4,674) | own check, runs/08 |
+| Idle standard-cell power | at most 15% of full load | 5.9% (0.65 of 11.08 mW) | own check, runs/08 |
+| SLVT share | at most 25% of cells | 8.1% (3,977 of 49,034) | own check, runs/08 |
+| Static IR drop per rail | 3% | 1.39% (9.76 mV, estimate) | runs/08 |
+| Power at the workload | | 92.2 mW, 80.3 mW of it in macros (estimate) | runs/08 |
 
-In the `make -j3 signoff` of runs/06 a race on a shared stamp file stopped
-the scan shift, idle power, gate ratio and SLVT share checks, and built only
-the GDS of the hand-off views. The four checks were run again alone on the same
-database and pass (scan shift 0 mismatches on nine chains, four-state 0
-unknowns). The hand-off views and their checks were not built on this layout.
-`make signoff` must run without `-j`.
+What is closed: every check of the sign-off command and every project check
+(issues of closure and hand-off). What is open: nothing on the pending list.
+The margins are thin (hold +5.0 ps, setup +12.8 ps), and the weaknesses that
+runs/08 lists stand: the clock-tree self-test overwrites the check's log
+files, and the ECO's repair does not read extracted parasitics, so it runs
+only on misses that the extracted layout shows.
 
-![Routed layout of runs/06: macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
+`make signoff` must run without `-j`: in runs/06 `-j3` raced on a shared
+stamp file. No flow script may be edited while a stage runs, since OpenROAD
+reads its script as it goes (runs/07).
+
+![Routed layout of runs/08: macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
+
+### Release 1.0
+
+Release 1.0 is the landing commit of this README. To rebuild it, check out
+that commit, make `build/` a link to an empty folder with about 30 GB free,
+and run `make signoff CORES=8` (about 2.5 hours on 8 cores, detailed routing
+takes 27 GB). It builds the restricted platform, synthesis, the layout to
+GDS, runs the sign-off command with `--record`, every project check and
+`make views`, which writes the hand-off views to `build/views/`: routed GDS,
+netlist with and without supply pins, one standalone SDC for each mode
+(`func`, `shift`), LEF abstract, Liberty models at SS and FF, SPEF for each
+corner, and `scripts/setup_platform.tcl` for the restricted platform.
 
 ## Using the repository
 
