@@ -19,7 +19,12 @@ Verdict
 
     SIGNOFF PASS asana_book: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``--record`` wrote runs/signoff.csv. ``signoff/pending`` is empty. Every
+``--record`` wrote runs/signoff.csv. ``signoff/pending`` is empty. After
+make, ``signoff run signoff/asana_book.toml --release -j 8 --out
+build/signoff/release`` on the same build, which allows nothing open, gave::
+
+    SIGNOFF PASS asana_book: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+ Every
 project check that ``make signoff`` runs passed, and make ended with exit
 status 0: the withdrawn-shape check (synthesized netlist, placed and final
 databases, and the hand-off GDS, LEF and netlists) with its self-test, the

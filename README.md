@@ -12,7 +12,8 @@ the store was first planned on.
 The design is **signed off**: `make signoff` at commit e58d0f6 (runs/08)
 ended in `SIGNOFF PASS asana_book: 28 passed` (not applicable: frozen,
 antenna, rebuilt, levels, faults, record), every project check that it runs
-passed, and `signoff/pending` is empty. Release 1.0 is the commit that lands
+passed, and `signoff/pending` is empty. `signoff run --release` on the same
+build then gave `SIGNOFF PASS asana_book: 29 passed` with nothing open. Release 1.0 is the commit that lands
 with this README. The commits after e58d0f6 change only documents, the run
 records, the pending list (emptied before the run) and the figures that
 `--record` wrote to runs/signoff.csv.
