@@ -10,6 +10,12 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := $(CURDIR)/build/platform/asap7
 STAMPS := build/stamps
+# Release 1.1 is built as an ECO on release 1.0's database (eco/eco.mk), and
+# its database is the one that the views, checks and sign-off read.
+ECO := build/eco
+ECO_SOURCE := $(ECO)/source
+FINAL := $(ECO)
+FINAL_STAMP := $(STAMPS)/eco_finish.sha
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CORES := 4
 
@@ -62,6 +68,7 @@ synth: build/synth/$(DESIGN).v
 
 # Layout stages
 -include flow/stages.mk
+-include eco/eco.mk
 
 # Withdrawn memory shape
 WITHDRAWN_CHECKED += build/synth/$(DESIGN).v build/synth/$(DESIGN).odb
@@ -83,7 +90,7 @@ check-withdrawn-selftest: build/platform/asap7.manifest
 
 # Sign-off
 .PHONY: bench early signoff
-bench:
+bench: eco-source
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only design,bench --out build/signoff/bench
 
 EARLY_DATABASE ?= build/synth/$(DESIGN).v
@@ -112,12 +119,12 @@ model:
 # Landing checks
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 12
-CI_TARGETS += check-withdrawn-selftest check-withdrawn early
+CI_TARGETS += eco-source check-withdrawn-selftest check-withdrawn early
 
 .PHONY: ci ci-signoff ci-targets
 ci: $(CI_TARGETS) ci-signoff
 
-ci-signoff:
+ci-signoff: eco-source
 	rm -rf build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/ci
 

@@ -224,3 +224,72 @@ says planned, the run needs the final layout and has not been made.
        path.
      - bench run reset_core (register write during the sweep, counters read zero
        after reset), sign-off mutants
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``lost`` record bit and the ``REVISION`` field as a patch on
+release 1.0's routed database. The rows below are the findings of the review of
+release 1.0 and the hazards of the change itself, each with the case that fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The clock-tree check's self-test writes the same log files as the check.
+       After ``make signoff`` the check's logs hold the self-test's failing
+       sessions, so a reader of a passing run sees FAIL lines.
+     - minor
+     - The self-test writes its sessions into a folder of its own
+       (``build/eco/selftest/clock_tree``).
+     - ``make check-clock-tree-selftest`` in the release run
+   * - V2
+     - The typical-corner clock figures of the integration notes came from a
+       session run by hand, so no make target rebuilds them.
+     - minor
+     - ``make check-clock-tree`` runs the typical corner with the slow and fast
+       ones, in both modes.
+     - ``make check-clock-tree`` in the release run
+   * - V3
+     - The worst setup path of release 1.0 (``u_modify.s3_window`` to
+       ``bank[3].u_slice.level[6].used.held[19]``, +12.8 ps) has four ``BUFx2``
+       balance delays in its launch clock and about 230 ps of buffered broadcast
+       to the south-east bank. A patch in the modify or publisher logic could
+       take the rest of that margin.
+     - moderate
+     - The patch adds no logic to the modify stage and only one load each on
+       the two counter events. The path is the first place to look for margin.
+     - release run record: slack of that path before and after the patch
+   * - V4
+     - Synthesis folds constants, so a ``REVISION`` written as a constant has no
+       cell, and a metal-only change cannot set it.
+     - moderate
+     - Each bit comes from its own tie cell (``tie_cell``), and a tie of the other
+       value stands beside it among the spare cells.
+     - ``equiv`` and ``rtl`` of the release run; spare map of the patch
+   * - V5
+     - ``lost`` for a re-center rests on two timings of the sequencer: the evicted
+       count is non-zero only in the write-back cycle, and no update is in S3
+       during a re-center. A sequencer that published its record a cycle later
+       would put the bit on the wrong record.
+     - moderate
+     - The publisher takes the bit from the same cycle that starts the record
+       pass (specification, Lost levels and revision).
+     - bench runs recenter, backpressure and random, which compare bit 11 of
+       every record with the model
+   * - V6
+     - The flow's synthesis maps the whole design anew, so the netlists of two
+       releases share no gate names and a structural comparison of cones marks
+       11,733 of them as changed.
+     - serious
+     - The changed registers come from a comparison of both releases' RTL in
+       Yosys's generic gates, which marks exactly the 21 sinks of the change. Only
+       their cones are copied from the new synthesis.
+     - ``equiv`` (layout against the 1.1 synthesis) and ``frozen`` of the release
+       run

@@ -73,7 +73,9 @@ Bits       Field          Meaning
 9:8        result         0 applied, 1 dropped unmatched, 2 dropped beyond the
                           pool, 3 dropped malformed
 10         recentered     the update moved the window of its side
-15:11      reserved       zero
+11         lost           the update's handling removed a live level that the
+                          update did not ask to remove (release 1.1)
+15:12      reserved       zero
 31:16      sequence       from the update
 87:32      level 0        best level of the side
 143:88     level 1        second level
@@ -151,6 +153,27 @@ ticks) and the top of the price range inside the window, with ``t`` still in it.
 An add that re-centers sets ``recentered`` in its record. So does an update whose
 result empties the window and makes it re-center on the pool.
 
+Lost levels
+~~~~~~~~~~~
+
+From release 1.1, bit 11 of the record, ``lost``, tells the trigger block that
+the book the record shows has lost depth that no update removed. It is 1 in the
+record of an update whose handling removed a live level that the update did not
+ask to remove, and 0 in every other record:
+
+* an add that replaces the farthest level of a full pool (the replaced level is
+  counted in ``DROP_DISPLACED``) has ``lost`` set;
+* an update whose re-center loses levels (counted in ``DROP_EVICTED``) has
+  ``lost`` set. Only an advance can lose levels: a start finds an empty pool and a
+  fall back only recalls;
+* every other update has ``lost`` clear: one that is applied in the window or
+  the pool, one that removes the level that it names (a delete, or a modify that
+  takes the size to zero or below), one that is dropped (unmatched, beyond the
+  pool or malformed), and one whose re-center loses no level.
+
+So ``lost`` is set exactly when ``DROP_DISPLACED`` or ``DROP_EVICTED`` counts for
+that update, and each counts only in the record of the update that caused it.
+
 Example, bid side of series 5 with headroom 8, ``W`` = 32:
 
 ================================  ============================  ===============
@@ -219,7 +242,7 @@ first read after a register port reset.
    * - 0x0000
      - ``INFO``
      - RO
-     - 7:0 ``W``, 15:8 series count minus 1 (127)
+     - 7:0 ``W``, 15:8 series count minus 1 (127), 23:16 ``REVISION`` (0x11 in release 1.1: major 1 in 23:20, minor 1 in 19:16; 0x00 in release 1.0), 31:24 zero
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -302,6 +325,15 @@ Read of a counter while it counts      Returns the value before or after that
                                        clear or lost; which one is free.
 Pool full and a nearer add             The farthest pool level is replaced.
 ``rec_ready`` low, FIFO full           ``upd_ready`` stays low; no record is lost.
+Back-to-back updates on one series     The second sees the pool as the first
+and side, the first displacing a       left it. ``lost`` is set in the first
+pool level                             record, and in the second only if it
+                                       displaces or loses a level itself.
+A re-center that loses levels, with    ``lost`` is set in the re-centering
+``rec_ready`` low                      update's record, which waits in the FIFO
+                                       like any other. The replayed update's
+                                       record has its own ``lost``.
+A re-center that loses no level        ``recentered`` set, ``lost`` clear.
 =====================================  ==========================================
 
 Resets

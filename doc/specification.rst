@@ -242,6 +242,9 @@ Sequencer cycle    Work
 then               n+1 re-issued from the ingress register on an even slot
 =================  ==========================================================
 
+The table gives the order of the work. In the RTL the write-back falls in cycle
+8 after the accept of n, and the record pass of n starts in that cycle.
+
 The stall that this adds at ``upd_ready`` must not exceed 8 cycles beyond the
 normal two-cycle cadence. The testbench measures it as ``recenter_stall_cycles``
 (accept of n+2, less accept of n+1, less 2). The record of n always leaves before
@@ -265,6 +268,58 @@ take the records of all updates in flight and one more, so the read-modify-write
 stages do not stall. Four entries are the least that keep the full rate with
 ``rec_ready`` high: at an accept, two older updates are still in flight and one
 record may sit in the head register, which with the new update makes four.
+
+Lost levels and revision
+------------------------
+
+Release 1.1 adds the ``lost`` bit to the record (bit 11) and the ``REVISION``
+field to ``INFO`` (bits 23:16). Neither touches the modify stage, the forwarding
+loop or the ranking.
+
+We take ``lost`` from the two counter events that already exist.
+``count_drop_displaced`` is registered by the modify stage at the end of S3 and
+is high for one cycle when an add replaces the farthest level of a full pool.
+``count_drop_evicted`` is registered by the re-center sequencer at the end of the
+cycle before write-back, and it is non-zero only when the re-center loses
+levels. A publisher pass takes three cycles, P3 (rank), P4 (gather) and P5
+(prices and record), and the publisher carries the bit in two one-bit flops
+beside its stage registers. ``p5_lost`` drives record bit 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock gate
+     - Loaded with
+   * - ``u_publisher.p4_lost``
+     - ``u_rank_gate``, with ``p4_recentered``
+     - ``count_drop_evicted`` not zero, at the end of P3
+   * - ``u_publisher.p5_lost``
+     - ``u_gather_gate``, with the ``fill`` registers
+     - ``p4_lost`` or ``count_drop_displaced``, at the end of P4
+
+Neither has a reset, like the registers next to them. For an update accepted at
+the end of cycle 0 that does not re-center, P3 is cycle 3 (its S3), so
+``p4_lost`` loads 0 and the displaced event, registered at the end of cycle 3,
+reaches ``p5_lost`` at the end of cycle 4. The record is pushed in cycle 5 as
+before. For a re-centering update the record pass starts in cycle 8, the
+write-back cycle, which is exactly the cycle in which the evicted count is
+visible, and no update is in S3 during a re-center, so the displaced event is 0
+at its P4. A fall back only recalls and its count is always 0. The record FIFO
+stores bit 11 like any other bit. Release 1.0 synthesized no FIFO flops for the
+constant bits 15:11, so bit 11 also adds four FIFO flops, one in the head
+register and one in each ring entry, on the gates that their entries already
+have.
+
+``REVISION`` reads 0x11. Each of its eight bits comes from its own kit tie cell
+(``tie_cell`` around ``TIEHIx1_ASAP7_75t_L`` or ``TIELOx1_ASAP7_75t_L``, instances
+``u_reg_core.revision_bit[b].u_tie``) rather than from a constant, so synthesis
+cannot fold the field into the read-data logic of ``core_rdata[23:16]`` and
+keeps one cell for each bit. The patch places a tie of the other value beside
+each of them, among the spare cells, so a later metal-only change can set any
+bit to either value by moving its net to the other cell. The flow must keep the
+eight cells, which means no tie-fanout repair and no merging with the netlist's
+other tie cells.
 
 Register port and crossings
 ---------------------------
@@ -477,8 +532,8 @@ macro power in all, although only one macro of a bank is enabled at a time.
 Physical targets
 ----------------
 
-No target has been measured yet. The check named for each is the one that will
-give the figure.
+The check named for each target is the one that gives its figure. The measured
+figures stand in the README's target table and in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -685,7 +740,7 @@ The testbench (``tb/asana_book_tb.sv``) and its transaction-level reference mode
 (``tb/book_model.sv``) are written from the interface specification, not from
 the RTL. The bench checks every record bit against the model in accept order, the
 counters, the book invariants of the interface specification and the port rules
-around each reset. No run has been recorded yet. Its runs:
+around each reset. Its runs:
 
 ===============  ==============================================================
 Run              Covers

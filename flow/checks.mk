@@ -10,7 +10,7 @@ VERILATOR_CELLS := $(CHECKS)/cells/verilator_cells.v
 # The newest database of the flow. Wildcards are read when make starts, so
 # after a rebuild the checks run in a new make, or with CHECK_DATABASE set.
 FLOW_DATABASES := final.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 3_3_scan.odb 3_place.odb 3_2_place_dp.odb
-CHECK_DATABASE ?= $(firstword $(wildcard $(addprefix build/$(DESIGN)/,$(FLOW_DATABASES))) build/synth/$(DESIGN).odb)
+CHECK_DATABASE ?= $(firstword $(wildcard $(FINAL)/final.odb $(addprefix build/$(DESIGN)/,$(FLOW_DATABASES))) build/synth/$(DESIGN).odb)
 
 # $(call check_log,LOG) shows the tail of a failed tool run
 check_log = > $(1) 2>&1 || { tail -30 $(1); exit 1; }
@@ -68,7 +68,7 @@ $(VERILATOR_CELLS): build/platform/asap7.manifest
 # chains yet, the script stitches test chains of its own, and the flow's chain
 # description is then not compared.
 SCAN_DATABASE ?= $(CHECK_DATABASE)
-SCAN_DESCRIPTION ?= build/$(DESIGN)/scan_chains.txt
+SCAN_DESCRIPTION ?= $(dir $(SCAN_DATABASE))scan_chains.txt
 SCAN_WORK := $(CHECKS)/scan
 SCAN_SIM = python3 scripts/scan_shift_sim.py
 
@@ -120,18 +120,18 @@ FOUR_STATE_SIM = python3 scripts/four_state_sim.py --bench tb/four_state_tb.sv -
     --cells $(ICARUS_CELLS)
 
 .PHONY: check-four-state check-four-state-selftest
-check-four-state: $(ICARUS_CELLS)
+check-four-state: $(ICARUS_CELLS) $(ECO_SOURCE)/rtl/files.f
 	$(FOUR_STATE_SIM) --work $(FOUR_STATE_WORK)
 
 # The check must fail on a copy of the ingress control whose in-flight count
 # has no reset.
-check-four-state-selftest: $(ICARUS_CELLS)
+check-four-state-selftest: $(ICARUS_CELLS) $(ECO_SOURCE)/rtl/files.f
 	mkdir -p $(FOUR_STATE_WORK)/selftest
-	sed "s/in_flight <= 3'd0;/in_flight <= in_flight;/" rtl/ingress_control.sv > $(FOUR_STATE_WORK)/selftest/ingress_control.sv
-	@if cmp -s rtl/ingress_control.sv $(FOUR_STATE_WORK)/selftest/ingress_control.sv; then \
+	sed "s/in_flight <= 3'd0;/in_flight <= in_flight;/" $(ECO_SOURCE)/rtl/ingress_control.sv > $(FOUR_STATE_WORK)/selftest/ingress_control.sv
+	@if cmp -s $(ECO_SOURCE)/rtl/ingress_control.sv $(FOUR_STATE_WORK)/selftest/ingress_control.sv; then \
 	    echo "no reset of the in-flight count found to remove"; exit 1; fi
 	@if $(FOUR_STATE_SIM) --work $(FOUR_STATE_WORK)/selftest \
-	    --replace rtl/ingress_control.sv=$(FOUR_STATE_WORK)/selftest/ingress_control.sv \
+	    --replace $(ECO_SOURCE)/rtl/ingress_control.sv=$(FOUR_STATE_WORK)/selftest/ingress_control.sv \
 	    > $(FOUR_STATE_WORK)/selftest/run.log 2>&1; then \
 	    cat $(FOUR_STATE_WORK)/selftest/run.log; echo "four_state_sim passed an unreset in-flight count"; exit 1; fi
 	@grep -q "^UNKNOWN upd_ready" $(FOUR_STATE_WORK)/selftest/run.log || \

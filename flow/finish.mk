@@ -2,7 +2,6 @@
 
 ROUTE_THREADS := 8
 VIEWS := build/views
-KLAYOUT_WORK := $(LAYOUT)/klayout
 CHECK_TIMEOUT := 1800
 
 # Content stamps
@@ -30,8 +29,13 @@ $(STAMPS)/finish.sha: $(STAMPS)/eco.sha FORCE
 $(STAMPS)/gds.sha: $(STAMPS)/finish.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/finish.sha,$(FLOW_HOME),&& klayout -v)
 
-$(STAMPS)/views.sha: $(STAMPS)/finish.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/finish.sha flow/views.tcl)
+$(STAMPS)/final_views.sha: $(FINAL_STAMP) FORCE
+	@$(call stamp,$@,$(FINAL_STAMP) flow/views.tcl)
+
+# $(call final_run,SCRIPT,LOG,EXTRA SETTINGS) runs a session on the released database
+final_run = mkdir -p $(FINAL)/logs && \
+    { time env $(LAYOUT_SETTINGS) RESULTS_DIR=$(CURDIR)/$(FINAL) $(3) $(OPENROAD_RUN) $(1) ; } > $(FINAL)/logs/$(2).log 2>&1 || \
+    { tail -30 $(FINAL)/logs/$(2).log; exit 1; }
 
 # Stages
 $(LAYOUT)/3_3_scan.odb: $(STAMPS)/scan.sha | $(LAYOUT)/3_place.odb
@@ -90,17 +94,20 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+# $(call stream_gds,LAYOUT FOLDER,GDS)
+stream_gds = mkdir -p $(1)/klayout $(1)/logs && \
+    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/klayout/asap7.lyt \
+	--lef-files $(GDS_LEFS) --reference-dir $(1) && \
+    { GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
+	-rd in_def=$(1)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	-rd out_file=$(2) -rd tech_file=$(1)/klayout/asap7.lyt -rd layer_map="" \
+	-r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1 || \
+	{ tail -30 $(1)/logs/6_gds.log; rm -f $(2); exit 1; }; } && \
+    ! grep -E "^\[ERROR\]" $(1)/logs/6_gds.log
+
 $(LAYOUT)/final.gds: $(STAMPS)/gds.sha | $(LAYOUT)/final.def
-	mkdir -p $(KLAYOUT_WORK) $(LAYOUT_LOGS)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(KLAYOUT_WORK)/asap7.lyt \
-	    --lef-files $(GDS_LEFS) --reference-dir $(LAYOUT)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
-	    -rd in_def=$(LAYOUT)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
-	    -rd out_file=$@ -rd tech_file=$(KLAYOUT_WORK)/asap7.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_LOGS)/6_gds.log 2>&1 || \
-	    { tail -30 $(LAYOUT_LOGS)/6_gds.log; rm -f $@; exit 1; }
-	! grep -E "^\[ERROR\]" $(LAYOUT_LOGS)/6_gds.log
+	$(call stream_gds,$(LAYOUT),$@)
 
 .PHONY: scan cts balance grt route eco finish gds
 scan: $(LAYOUT)/3_3_scan.odb
@@ -113,24 +120,25 @@ finish: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 
 # Hand-off views
 #
-# Each Liberty view comes from a session with its corner alone.
-$(VIEWS)/$(DESIGN)_slow.lib: $(STAMPS)/views.sha | $(LAYOUT)/final.odb
-	$(call layout_run,flow/views.tcl,views_slow,VIEW_PART=timing VIEW_CORNER=slow VIEW_MODE=func)
+# They are written from the released database, FINAL. Each Liberty view
+# comes from a session with its corner alone.
+$(VIEWS)/$(DESIGN)_slow.lib: $(STAMPS)/final_views.sha | $(FINAL)/final.odb
+	$(call final_run,flow/views.tcl,views_slow,VIEW_PART=timing VIEW_CORNER=slow VIEW_MODE=func)
 
-$(VIEWS)/$(DESIGN)_fast.lib: $(STAMPS)/views.sha | $(LAYOUT)/final.odb
-	$(call layout_run,flow/views.tcl,views_fast,VIEW_PART=timing VIEW_CORNER=fast VIEW_MODE=func)
+$(VIEWS)/$(DESIGN)_fast.lib: $(STAMPS)/final_views.sha | $(FINAL)/final.odb
+	$(call final_run,flow/views.tcl,views_fast,VIEW_PART=timing VIEW_CORNER=fast VIEW_MODE=func)
 
-$(VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/views.sha | $(LAYOUT)/final.odb
-	$(call layout_run,flow/views.tcl,views_func,VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=func)
+$(VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/final_views.sha | $(FINAL)/final.odb
+	$(call final_run,flow/views.tcl,views_func,VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=func)
 
-$(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha | $(LAYOUT)/final.odb
-	$(call layout_run,flow/views.tcl,views_shift,VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=shift)
+$(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/final_views.sha | $(FINAL)/final.odb
+	$(call final_run,flow/views.tcl,views_shift,VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=shift)
 
 $(VIEWS)/$(DESIGN)_slow.spef: $(VIEWS)/$(DESIGN)_slow.lib ;
 $(VIEWS)/$(DESIGN)_fast.spef: $(VIEWS)/$(DESIGN)_fast.lib ;
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN)_func.sdc ;
 
-$(VIEWS)/$(DESIGN).gds: $(LAYOUT)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -144,16 +152,19 @@ views: $(VIEW_FILES)
 # Clock tree check
 #
 # One session for each corner and mode, each bounded in time. A session
-# that fails, hangs or prints no result row fails the check.
-CLOCK_CHECK_DB ?= $(LAYOUT)/final.odb
+# that fails, hangs or prints no result row fails the check. The typical
+# corner is checked with the other two, as the integration notes report it.
+CLOCK_CHECK_DB ?= $(FINAL)/final.odb
+CLOCK_CHECK_LOGS ?= $(FINAL)/logs
 CLOCK_CHECK_SETTINGS ?=
 
 .PHONY: check-clock-tree check-clock-tree-selftest
 check-clock-tree: $(CLOCK_CHECK_DB)
-	@mkdir -p $(LAYOUT_LOGS)
-	@failed=0; for corner in slow fast; do for mode in func shift; do \
-	    log=$(LAYOUT_LOGS)/check_clock_tree_$${corner}_$${mode}.log; \
-	    env $(LAYOUT_SETTINGS) CHECK_DB=$(abspath $(CLOCK_CHECK_DB)) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	@mkdir -p $(CLOCK_CHECK_LOGS)
+	@failed=0; for corner in slow typ fast; do for mode in func shift; do \
+	    log=$(CLOCK_CHECK_LOGS)/check_clock_tree_$${corner}_$${mode}.log; \
+	    env $(LAYOUT_SETTINGS) RESULTS_DIR=$(abspath $(CLOCK_CHECK_LOGS)) CHECK_DB=$(abspath $(CLOCK_CHECK_DB)) \
+	        CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 	        $(CLOCK_CHECK_SETTINGS) timeout $(CHECK_TIMEOUT) $(OPENROAD_RUN) scripts/check_clock_tree.tcl > $$log 2>&1 \
 	        || failed=1; \
 	    grep -q "^Clock tree check: pass" $$log || failed=1; \
@@ -163,25 +174,30 @@ check-clock-tree: $(CLOCK_CHECK_DB)
 	if [ $$failed -ne 0 ]; then echo "Clock tree check failed"; exit 1; fi; \
 	echo "Clock tree check passed"
 
-# The check must fail when the limits are cut to 1 ps.
+# The check must fail when the limits are cut to 1 ps. Its sessions write
+# to a folder of their own, so the check's logs stay those of the check.
+CLOCK_SELFTEST_LOGS := $(FINAL)/selftest/clock_tree
+
 check-clock-tree-selftest: $(CLOCK_CHECK_DB)
+	@mkdir -p $(CLOCK_SELFTEST_LOGS)
 	@if $(MAKE) --no-print-directory check-clock-tree CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) \
+	    CLOCK_CHECK_LOGS=$(CLOCK_SELFTEST_LOGS) \
 	    CLOCK_CHECK_SETTINGS="SKEW_LIMIT=1 INSERTION_LIMIT=1 CLOCK_SLEW_LIMIT=1" \
-	    > $(LAYOUT_LOGS)/check_clock_tree_selftest.log 2>&1; then \
-	    cat $(LAYOUT_LOGS)/check_clock_tree_selftest.log; echo "check_clock_tree passed limits of 1 ps"; exit 1; fi
-	@grep -q "^FAIL clk insertion" $(LAYOUT_LOGS)/check_clock_tree_selftest.log && \
-	    grep -q "^FAIL clk register skew" $(LAYOUT_LOGS)/check_clock_tree_selftest.log && \
-	    grep -q "over the clock-path slew limit" $(LAYOUT_LOGS)/check_clock_tree_selftest.log || \
-	    { cat $(LAYOUT_LOGS)/check_clock_tree_selftest.log; echo "check_clock_tree failed for another reason"; exit 1; }
-	@grep -E "^FAIL" $(LAYOUT_LOGS)/check_clock_tree_selftest.log | head -6
+	    > $(CLOCK_SELFTEST_LOGS)/check_clock_tree_selftest.log 2>&1; then \
+	    cat $(CLOCK_SELFTEST_LOGS)/check_clock_tree_selftest.log; echo "check_clock_tree passed limits of 1 ps"; exit 1; fi
+	@grep -q "^FAIL clk insertion" $(CLOCK_SELFTEST_LOGS)/check_clock_tree_selftest.log && \
+	    grep -q "^FAIL clk register skew" $(CLOCK_SELFTEST_LOGS)/check_clock_tree_selftest.log && \
+	    grep -q "over the clock-path slew limit" $(CLOCK_SELFTEST_LOGS)/check_clock_tree_selftest.log || \
+	    { cat $(CLOCK_SELFTEST_LOGS)/check_clock_tree_selftest.log; echo "check_clock_tree failed for another reason"; exit 1; }
+	@grep -E "^FAIL" $(CLOCK_SELFTEST_LOGS)/check_clock_tree_selftest.log | head -6
 	@echo "check_clock_tree fails as it should"
 
 # Withdrawn memory shape in the final layout
 .PHONY: check-withdrawn-final
-check-withdrawn-final: $(LAYOUT)/final.odb $(LAYOUT)/final.v build/platform/asap7.manifest
-	tclsh scripts/check_withdrawn.tcl $(LAYOUT)/final.odb $(LAYOUT)/final.v
+check-withdrawn-final: $(FINAL)/final.odb $(FINAL)/final.v build/platform/asap7.manifest
+	tclsh scripts/check_withdrawn.tcl $(FINAL)/final.odb $(FINAL)/final.v
 
 # Sign-off inputs
-SIGNOFF_INPUTS += $(LAYOUT)/final.odb $(LAYOUT)/final.gds $(LAYOUT)/scan_chains.txt \
+SIGNOFF_INPUTS += $(FINAL)/final.odb $(FINAL)/final.gds $(FINAL)/scan_chains.txt \
     check-withdrawn-final check-clock-tree views
 -include flow/handoff.mk

@@ -111,7 +111,7 @@ check-withdrawn-views-selftest:
 	@echo "check_withdrawn fails on the views as it should"
 
 # Layout picture
-PICTURE_DATABASE ?= $(LAYOUT)/final.odb
+PICTURE_DATABASE ?= $(FINAL)/final.odb
 PICTURES := build/pictures
 
 .PHONY: picture

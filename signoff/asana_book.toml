@@ -1,13 +1,14 @@
 # Asana-BOOK sign-off, flat block on the restricted ASAP7 platform
 
-include = "signoff/asana_book.limits.toml"
+include = ["signoff/asana_book.limits.toml", "signoff/asana_book_frozen.toml"]
 design = "design.json"
 patience = 2
 
+# Release 1.1: the patch of eco/ on release 1.0's routed database
 [files]
-synth = "build/synth/asana_book.v"
-odb = "build/asana_book/final.odb"
-gds = "build/asana_book/final.gds"
+synth = "build/eco/synth/asana_book.v"
+odb = "build/eco/final.odb"
+gds = "build/eco/final.gds"
 
 # Modes
 [[mode]]
@@ -90,7 +91,7 @@ reason = "reserved bits of the update word, which the interface specification sa
 
 [[allow]]
 what = "constant_output"
-names = ["rec_data[11]", "rec_data[12]", "rec_data[13]", "rec_data[14]", "rec_data[15]"]
+names = ["rec_data[12]", "rec_data[13]", "rec_data[14]", "rec_data[15]"]
 reason = "reserved bits of the record word, which the interface specification defines as zero"
 
 # Scan

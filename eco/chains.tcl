@@ -1,0 +1,226 @@
+# Clocks and scan chains of the added registers
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc nearest {inst candidates} {
+  set best ""
+  set best_distance inf
+  foreach candidate $candidates {
+    set d [distance $inst $candidate]
+    if {$d < $best_distance} {
+      set best $candidate
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# Clock and scan enable
+#
+# A patch register takes the clock net of the nearest release 1.0 register
+# that shares its clock gate in the new netlist, so it joins that gate's
+# branch of the tree. A spare flop takes the clock of the nearest register
+# of its region. Both take that register's scan enable.
+proc borrow_clock {inst neighbour} {
+  foreach pin {CLK SE} {
+    set net [[$neighbour findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    lappend ::moved_pins [$net getName]
+  }
+}
+
+foreach entry $new_registers {
+  lassign $entry register source
+  set neighbours {}
+  foreach iterm [[[$source findITerm CLK] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {[is_flop $other] && [dict exists $::layout_registers [register_key $other]]} {
+      set layout_other [dict get $::layout_registers [register_key $other]]
+      if {[dict exists $base_cells [$layout_other getName]]} {
+        lappend neighbours $layout_other
+      }
+    }
+  }
+  if {[llength $neighbours] == 0} {
+    error "no release 1.0 register shares the clock of [plain_name $register]"
+  }
+  set neighbour [nearest $register $neighbours]
+  borrow_clock $register $neighbour
+  puts "Clock of [plain_name $register] from [plain_name $neighbour]"
+}
+foreach entry $::spare_flops {
+  lassign $entry flop region
+  borrow_clock $flop [nearest $flop [region_registers [dict get $spare_regions $region]]]
+}
+
+# Clock domain of a register, traced back to its port
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 24} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$gate findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "no clock port found for [plain_name $inst]"
+}
+
+# Chains of release 1.0
+#
+# Each chain is walked back from its scan output through SI pins. Hold
+# buffers on the way are passed through.
+proc trace_chain {index} {
+  set block [ord::get_db_block]
+  set output_buffer [[net_driver [[$block findBTerm "scan_out\[$index\]"] getNet]] getInst]
+  set net [[$output_buffer findITerm A] getNet]
+  set registers {}
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_in\[$index\]"} {
+        return $registers
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      error "chain $index is open at [plain_name $net]"
+    }
+    set inst [$driver getInst]
+    if {[is_flop $inst]} {
+      set registers [linsert $registers 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[[$inst getMaster] getName] ne "" && [llength [input_iterms $inst]] == 1} {
+      set net [[lindex [input_iterms $inst] 0] getNet]
+    } else {
+      error "chain $index passes through [plain_name $inst]"
+    }
+  }
+}
+
+set chain_indices {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    lappend chain_indices $index
+  }
+}
+set chain_indices [lsort -integer $chain_indices]
+set chains [dict create]
+foreach index $chain_indices {
+  set registers [trace_chain $index]
+  dict set chains $index [list [clock_port [lindex $registers 0]] $registers]
+}
+
+# A new link of a chain goes through a delay cell. Release 1.0's chains
+# needed hold delay on many links, and a link's clock skew is not known
+# before extraction.
+set scan_delay_master HB1xp67_ASAP7_75t_L
+proc scan_delay {net input} {
+  set cell [add_cell $::scan_delay_master eco_scan_delay_[incr ::eco_count]]
+  [$cell findITerm A] connect $net
+  set output [new_net eco_net_[incr ::eco_count]]
+  [$cell findITerm Y] connect $output
+  $input connect $output
+  $cell setLocation {*}[[$input getInst] getLocation]
+  $cell setPlacementStatus PLACED
+}
+
+# Insertion
+#
+# A register joins the shortest chain of its clock, between the two
+# neighbours that it lengthens least. The next register's SI moves to the
+# new QN.
+proc insert_register {inst} {
+  set port [clock_port $inst]
+  set shortest {}
+  set length inf
+  dict for {index chain} $::chains {
+    lassign $chain chain_port registers
+    if {$chain_port ne $port} {
+      continue
+    }
+    if {[llength $registers] < $length} {
+      set shortest [list $index]
+      set length [llength $registers]
+    } elseif {[llength $registers] == $length} {
+      lappend shortest $index
+    }
+  }
+  if {[llength $shortest] == 0} {
+    error "no chain on $port for [plain_name $inst]"
+  }
+  set best_index ""
+  set best_cost inf
+  foreach index $shortest {
+    set registers [lindex [dict get $::chains $index] 1]
+    for {set position 0} {$position < [llength $registers] - 1} {incr position} {
+      set this [lindex $registers $position]
+      set next [lindex $registers [expr {$position + 1}]]
+      set cost [expr {[distance $this $inst] + [distance $inst $next] - [distance $this $next]}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best_index $index
+        set best_position $position
+      }
+    }
+  }
+  lassign [dict get $::chains $best_index] port registers
+  set after [lindex $registers $best_position]
+  set target [[lindex $registers [expr {$best_position + 1}]] findITerm SI]
+  set net [$target getNet]
+  $target disconnect
+  scan_delay $net [$inst findITerm SI]
+  scan_delay [net_on [$inst findITerm QN] eco_net_[incr ::eco_count]] $target
+  lappend ::moved_pins [$net getName]
+  dict set ::chains $best_index [list $port [linsert $registers [expr {$best_position + 1}] $inst]]
+  puts "Scan: [plain_name $inst] joins chain $best_index after [plain_name $after]"
+}
+
+foreach entry [concat $new_registers $::spare_flops] {
+  insert_register [lindex $entry 0]
+}
+
+# Check and chain file
+set lengths [dict create]
+foreach index $chain_indices {
+  lassign [dict get $chains $index] port registers
+  if {[trace_chain $index] ne $registers} {
+    error "chain $index does not trace as stitched"
+  }
+  dict lappend lengths $port [llength $registers]
+  puts "Scan chain $index on $port: [llength $registers] registers"
+}
+dict for {port counts} $lengths {
+  set counts [lsort -integer $counts]
+  if {[lindex $counts end] - [lindex $counts 0] > 2} {
+    error "chains on $port are not balanced: $counts"
+  }
+}
+set chain_file [open $results_dir/scan_chains.txt w]
+puts $chain_file "# Scan chains in shift order, from scan_in to scan_out."
+puts $chain_file "# Every register is an SDFH whose QN feeds the next SI, so the data inverts at each register."
+puts $chain_file "# chain INDEX CLOCK INPUT OUTPUT LENGTH, then one register a line: INDEX POSITION INSTANCE"
+foreach index $chain_indices {
+  lassign [dict get $chains $index] port registers
+  puts $chain_file "chain $index $port scan_in\[$index\] scan_out\[$index\] [llength $registers]"
+  set position 0
+  foreach inst $registers {
+    puts $chain_file "$index $position [plain_name $inst]"
+    incr position
+  }
+}
+close $chain_file
