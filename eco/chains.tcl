@@ -129,34 +129,48 @@ foreach index $chain_indices {
 # needed hold delay on many links, and a link's clock skew is not known
 # before extraction.
 set scan_delay_master HB1xp67_ASAP7_75t_L
+# The cell stands beside the net's driver, so the net that it taps gains no
+# wire, and the cell drives the way to the new input. A link longer than
+# scan_buffer_reach gets a buffer instead, since the delay cell's weak output
+# would break the slew limit there, and the wire itself holds the path back.
+set scan_buffer_master BUFx2_ASAP7_75t_L
+set scan_buffer_reach 20.0
 proc scan_delay {net input} {
-  set cell [add_cell $::scan_delay_master eco_scan_delay_[incr ::eco_count]]
+  set driver [net_driver $net]
+  lassign [[$driver getInst] getLocation] x1 y1
+  lassign [[$input getInst] getLocation] x2 y2
+  set reach [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([$::block getDbUnitsPerMicron])}]
+  set master [expr {$reach > $::scan_buffer_reach ? $::scan_buffer_master : $::scan_delay_master}]
+  set cell [add_cell $master eco_scan_delay_[incr ::eco_count]]
   [$cell findITerm A] connect $net
   set output [new_net eco_net_[incr ::eco_count]]
   [$cell findITerm Y] connect $output
   $input connect $output
-  $cell setLocation {*}[[$input getInst] getLocation]
+  $cell setLocation {*}[[$driver getInst] getLocation]
   $cell setPlacementStatus PLACED
 }
 
 # Insertion
 #
-# A register joins the shortest chain of its clock, between the two
-# neighbours that it lengthens least. The next register's SI moves to the
-# new QN.
+# A register joins a chain of its clock that is at most chain_slack
+# registers longer than the shortest, between the two neighbours that it
+# lengthens least. Each chain covers one part of the die, so a tighter
+# balance would send some registers across it. The next register's SI
+# moves to the new QN.
+set chain_slack 3
 proc insert_register {inst} {
   set port [clock_port $inst]
-  set shortest {}
   set length inf
   dict for {index chain} $::chains {
     lassign $chain chain_port registers
-    if {$chain_port ne $port} {
-      continue
+    if {$chain_port eq $port} {
+      set length [expr {min($length, [llength $registers])}]
     }
-    if {[llength $registers] < $length} {
-      set shortest [list $index]
-      set length [llength $registers]
-    } elseif {[llength $registers] == $length} {
+  }
+  set shortest {}
+  dict for {index chain} $::chains {
+    lassign $chain chain_port registers
+    if {$chain_port eq $port && [llength $registers] <= $length + $::chain_slack} {
       lappend shortest $index
     }
   }
@@ -187,7 +201,7 @@ proc insert_register {inst} {
   scan_delay [net_on [$inst findITerm QN] eco_net_[incr ::eco_count]] $target
   lappend ::moved_pins [$net getName]
   dict set ::chains $best_index [list $port [linsert $registers [expr {$best_position + 1}] $inst]]
-  puts "Scan: [plain_name $inst] joins chain $best_index after [plain_name $after]"
+  puts [format "Scan: %s joins chain %d after %s, %.1f um more wire" [plain_name $inst] $best_index [plain_name $after] [expr {$best_cost / 1000.0}]]
 }
 
 foreach entry [concat $new_registers $::spare_flops] {
@@ -206,7 +220,7 @@ foreach index $chain_indices {
 }
 dict for {port counts} $lengths {
   set counts [lsort -integer $counts]
-  if {[lindex $counts end] - [lindex $counts 0] > 2} {
+  if {[lindex $counts end] - [lindex $counts 0] > $chain_slack + 1} {
     error "chains on $port are not balanced: $counts"
   }
 }

@@ -82,7 +82,7 @@ $(STAMPS)/eco_patch.sha: $(STAMPS)/eco_synth.sha $(STAMPS)/finish.sha $(ECO)/cha
 	@$(call stamp,$@,$(STAMPS)/eco_synth.sha $(STAMPS)/finish.sha $(ECO)/changed_sinks.txt $(ECO_SCRIPTS))
 
 $(STAMPS)/eco_repair.sha: $(STAMPS)/eco_patch.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/eco_patch.sha eco/repair.tcl flow/eco_vt.tcl)
+	@$(call stamp,$@,$(STAMPS)/eco_patch.sha eco/repair.tcl flow/eco_vt.tcl flow/clock.tcl)
 
 $(STAMPS)/eco_finish.sha: $(STAMPS)/eco_repair.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/eco_repair.sha flow/finish.tcl)
@@ -127,3 +127,6 @@ signoff/asana_book_frozen.toml: $(ECO)/patch_report.txt eco/frozen_list.py
 	python3 eco/frozen_list.py $< --out $@
 
 SIGNOFF_INPUTS += signoff/asana_book_frozen.toml
+
+# Withdrawn memory shape in release 1.1's synthesis
+WITHDRAWN_CHECKED += $(ECO)/synth/$(DESIGN).v

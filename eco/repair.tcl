@@ -8,6 +8,7 @@
 # routes any delay cell incrementally.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow clock.tcl]
 source [file join [file dirname [info script]] .. flow eco_vt.tcl]
 source [file join [file dirname [info script]] cones.tcl]
 
@@ -62,8 +63,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set delay_master HB1xp67_ASAP7_75t_L
 # About the fast-corner delay of one HB1xp67 with a short wire, in ps.
 set delay_step 12.0
-# Hold target at the fast corner, in ps, above sign-off's zero.
+# Hold target of the swaps at the fast corner, in ps, above sign-off's
+# zero, and the slack below which a delay cell goes in.
 set hold_target 3.0
+set delay_below 1.0
 
 proc report_repair_timing {title} {
   puts "Timing $title"
@@ -110,7 +113,7 @@ if {$part eq "find"} {
   # Hold misses left after the swaps get delay cells at the endpoint.
   set delays 0
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
-      -endpoint_path_count 1 -slack_max $hold_target] {
+      -endpoint_path_count 1 -slack_max $delay_below] {
     set slack [get_property $path slack]
     set pin [get_full_name [get_property $path endpoint]]
     set count [expr {int(ceil(($hold_target - $slack) / $delay_step))}]
@@ -171,7 +174,7 @@ if {[llength $delays] > 0} {
       set pin [get_pins $pin_name]
       set net [get_nets -of_objects $pin]
       lappend touched [get_full_name $net]
-      insert_buffer -buffer_cell [get_lib_cells */$delay_master] -net $net -load_pins $pin \
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_master] 0] -net $net -load_pins $pin \
         -buffer_name eco_hold_$index -net_name eco_hold_net_$index
       incr index
     }

@@ -343,4 +343,4 @@ checks-selftest: check-scan-selftest check-four-state-selftest check-power-idle-
 # database is found after the flow has written it
 .PHONY: checks-final
 checks-final:
-	$(MAKE) --no-print-directory checks CHECK_DATABASE=build/$(DESIGN)/final.odb
+	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(FINAL)/final.odb
