@@ -84,8 +84,11 @@ $(STAMPS)/eco_patch.sha: $(STAMPS)/eco_synth.sha $(STAMPS)/finish.sha $(ECO)/cha
 $(STAMPS)/eco_repair.sha: $(STAMPS)/eco_patch.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/eco_patch.sha eco/repair.tcl flow/eco_vt.tcl flow/clock.tcl)
 
-$(STAMPS)/eco_finish.sha: $(STAMPS)/eco_repair.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/eco_repair.sha flow/finish.tcl)
+$(STAMPS)/eco_supply.sha: $(STAMPS)/eco_repair.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/eco_repair.sha eco/supply.tcl)
+
+$(STAMPS)/eco_finish.sha: $(STAMPS)/eco_supply.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/eco_supply.sha flow/finish.tcl)
 
 $(STAMPS)/eco_gds.sha: $(STAMPS)/eco_finish.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/eco_finish.sha,$(FLOW_HOME),&& klayout -v)
@@ -97,6 +100,7 @@ $(ECO)/5_2_route.odb: $(STAMPS)/eco_patch.sha | $(ECO)/synth/$(DESIGN).v $(LAYOU
 	grep -E "^Patch|^Spares|^Step|^Corner|^Scan chain" $(ECO_LOGS)/patch.log
 
 $(ECO)/patch_report.txt $(ECO)/scan_chains.txt $(ECO)/spare_map.txt: $(ECO)/5_2_route.odb ;
+$(ECO)/repair_list.txt: $(ECO)/5_3_eco.odb ;
 
 # Repair of what the patch moved, on extracted parasitics
 $(ECO)/5_3_eco.odb: $(STAMPS)/eco_repair.sha | $(ECO)/5_2_route.odb
@@ -105,7 +109,13 @@ $(ECO)/5_3_eco.odb: $(STAMPS)/eco_repair.sha | $(ECO)/5_2_route.odb
 	grep -E "^Timing|^Corner|^Repair|^Step|^Threshold" $(ECO_LOGS)/repair_find.log $(ECO_LOGS)/repair_apply.log
 	test -f $@
 
-$(ECO)/final.odb: $(STAMPS)/eco_finish.sha | $(ECO)/5_3_eco.odb
+# The spare gates' supply pins, on the repaired database in place
+$(ECO)/supply.done: $(STAMPS)/eco_supply.sha | $(ECO)/5_3_eco.odb
+	$(call eco_run,eco/supply.tcl,supply)
+	grep -E "^Supply" $(ECO_LOGS)/supply.log
+	touch $@
+
+$(ECO)/final.odb: $(STAMPS)/eco_finish.sha | $(ECO)/supply.done
 	$(call eco_run,flow/finish.tcl,6_finish)
 	grep -E "^Cells|^Design area|^Corner|^worst slack|^tns" $(ECO_LOGS)/6_finish.log
 
@@ -123,8 +133,8 @@ eco-finish: $(ECO)/final.odb $(ECO)/final.gds
 SIGNOFF_INPUTS += $(ECO)/synth/$(DESIGN).v $(ECO_SOURCE)/rtl/files.f $(ECO)/patch_report.txt
 
 # Frozen table of the sign-off configuration, from the patch report
-signoff/asana_book_frozen.toml: $(ECO)/patch_report.txt eco/frozen_list.py
-	python3 eco/frozen_list.py $< --out $@
+signoff/asana_book_frozen.toml: $(ECO)/patch_report.txt $(ECO)/repair_list.txt eco/frozen_list.py
+	python3 eco/frozen_list.py $< --repair $(ECO)/repair_list.txt --out $@
 
 SIGNOFF_INPUTS += signoff/asana_book_frozen.toml
 
