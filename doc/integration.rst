@@ -9,16 +9,37 @@ Inside are 22 SRAM macros and about 50,000 cells, clocked by ``clk`` at
 805.66 MHz and by ``reg_clk`` at 100 MHz, which is asynchronous to ``clk``. The
 ports, the register map and the outcome of each reset are specified in the
 Asana-BOOK interface, and the design itself in the Asana-BOOK design
-specification. The block is signed off: ``make signoff`` at commit e58d0f6
-(run record 08) ended in SIGNOFF PASS, and every figure below comes from that
-run unless it names another source.
+specification. These notes describe release 1.1, signed off by the release run
+of run record 10, and every figure below comes from that run unless it names
+another source.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a patch on the routed layout of release 1.0. The outline, the
+pins and their order, the power grid and every release 1.0 cell that the patch
+did not remove stand where they were, so the top's floorplan does not change.
+For the top level:
+
+* Record bit 11 is ``lost``. It was a reserved zero and is now driven by a flop
+  of the record FIFO like the other record bits. A trigger block that ignored
+  bits 15:11 needs no change. The Asana-BOOK interface defines the bit, section
+  Lost levels.
+* ``INFO`` bits 23:16 read ``REVISION``, 0x11 in this release and 0x00 in
+  release 1.0. Software can tell the releases apart by it.
+* The block carries spare cells (see `Spare cells`_).
+* The scan chains gained 36 flops, so their lengths changed (see `Scan`_).
+* Timing at the ports: the port budgets are unchanged. The clock arrivals
+  that the hand-off SDCs add to the port delays come from the release 1.1
+  layout (see `Port timing`_).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/views/``. Each one is built
-from the final routed database (``build/asana_book/final.odb``), and make runs
-the flow first when that database is missing or its inputs have changed.
+from the final routed database of release 1.1 (``build/eco/final.odb``), and
+make runs the flow first when that database is missing or its inputs have
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -309,12 +330,11 @@ Clock         Pin                         ``func``    ``shift``
 ============  ==========================  ==========  ==========
 
 Both trees are built inside the block. The figures below are measured on the
-routed block in ``func`` mode, from the clock pin to the clock pins of the
-registers and macros. The specification limits insertion to 350 ps and skew
-to 80 ps at the slow corner. The figures come from the layout of run 08: mean
-insertion from the sign-off command, latest insertion and skew from the
-project's clock-tree check (at the typical corner in one session run by hand
-on the same database, since make runs it at slow and fast only).
+routed block of release 1.1 in ``func`` mode, from the clock pin to the clock
+pins of the registers and macros. The specification limits insertion to 350 ps
+and skew to 80 ps at the slow corner. The figures come from the layout of run
+10: mean insertion from the sign-off command, latest insertion and skew from
+the project's clock-tree check, which make runs at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -326,34 +346,40 @@ on the same database, since make runs it at slow and fast only).
      - Skew (ps)
    * - ``clk``
      - slow (SS, 0.63 V, 100 C)
-     - 275.0
-     - 326.8
-     - 60.1
+     - 280.0
+     - 343.2
+     - 76.9
    * - ``clk``
      - typical (TT)
-     - 211.9
-     - 258.7
-     - 53.9
+     - 215.1
+     - 259.3
+     - 54.5
    * - ``clk``
      - fast (FF)
-     - 177.1
-     - 223.1
-     - 54.7
+     - 179.0
+     - 223.2
+     - 54.8
    * - ``reg_clk``
      - slow (SS, 0.63 V, 100 C)
-     - 143.2
-     - 173.9
-     - 51.2
+     - 143.6
+     - 174.7
+     - 51.7
    * - ``reg_clk``
      - typical (TT)
-     - 114.2
-     - 140.9
-     - 43.2
+     - 114.5
+     - 141.7
+     - 44.1
    * - ``reg_clk``
      - fast (FF)
-     - 98.6
-     - 123.2
-     - 39.7
+     - 98.9
+     - 124.0
+     - 40.5
+
+The patch of release 1.1 hung its new and spare flops on existing leaf nets.
+That raised the latest ``clk`` arrival at SS from 326.8 to 343.2 ps and the
+skew from 60.1 to 76.9 ps, and 13 clock pins have more than the specification's
+60 ps of slew at TT (81.5 ps at ``u_publisher.p5_lost``). The README lists this
+as open.
 
 The port budgets count from the clock as the block's registers see it. The
 top should therefore deliver ``clk`` to the flops of the parser and the trigger
@@ -505,12 +531,16 @@ All flops are on chains, and no chain mixes clock domains:
 =============  ===========  ======  ===============
 Chains         Clock        Flops   At ``scan_out``
 =============  ===========  ======  ===============
-0 and 1        ``clk``      574     as shifted in
-2 to 7         ``clk``      573     inverted
+0, 1, 6, 7     ``clk``      579     inverted
+2              ``clk``      578     as shifted in
+3              ``clk``      575     inverted
+4              ``clk``      576     as shifted in
+5              ``clk``      577     inverted
 8              ``reg_clk``  88      as shifted in
 =============  ===========  ======  ===============
 
-The chains invert between flops, because the kit's scan flop has only an
+The chains differ by up to four flops, because the 36 flops of release 1.1
+joined the chains that pass nearest to them. The chains invert between flops, because the kit's scan flop has only an
 inverted output, so a chain of odd length delivers its data inverted. Both
 clocks shift at up to 100 MHz. ``scan_en`` must be held at 0 in ``func`` and at
 1 in ``shift``. With it high all clock gates are open and the macros are neither
@@ -521,9 +551,52 @@ shift and capture. Both resets are held high while shifting.
 
 The chains need no lockup latch inside the block. A chain of the top that joins
 a ``clk`` chain to the ``reg_clk`` chain needs a lockup latch at the top. The
-chain order is written by the flow to ``build/asana_book/scan_chains.txt`` next
-to the routed database. It changes whenever the layout is rebuilt, and it is
+chain order is written by the flow to ``build/eco/scan_chains.txt`` next
+to the routed database of release 1.1. It changes whenever the layout is rebuilt, and it is
 not among the views that ``make views`` writes.
+
+Spare cells
+-----------
+
+Release 1.1 carries spare cells for later changes in the metal layers alone.
+They are placed in 30 groups among the logic of every region, and each group
+has the gates that a one-flop fix needs: the flop, an AO22 with an inverter as
+the select in front of it (the kit has no two-input multiplexer), NAND, NOR,
+AOI21 and OAI21 for the condition, an XOR for a compare or a count, a buffer
+for distance, and a TIEHI and a TIELO. Each region adds the gates that its own
+logic uses most. The flow writes the place of every group to
+``build/eco/spare_map.txt``.
+
+=====================  ======  =====  ==========================================
+Region                 Groups  Cells  Added to each group
+=====================  ======  =====  ==========================================
+ingress                2       28     nothing
+modify and forwarding  3       48     XOR2, MAJ (adder bits and carries)
+publisher, record FIFO 5       80     AO22, AOI22 (selects among candidates)
+re-center and pool     6       96     NOR2, AOI22 (masks and compares)
+bank rows (4 banks)    12      192    AOI22, OAI22 (level enables and merges)
+register port          2       30     AO22 (read select)
+revision constants     8       8      one tie of the other value beside each
+                                      ``REVISION`` bit
+=====================  ======  =====  ==========================================
+
+By kind, the 482 cells are 30 SDFHx1 flops, 60 INVx2, 30 BUFx2, 60 NAND2x1, 66
+NOR2x1, 30 AOI21x1, 30 OAI21x1, 23 AOI22x1, 12 OAI22x1, 37 AO22x1, 33 XOR2x1, 3
+MAJx2, 36 TIEHIx1 and 32 TIELOx1, all LVT. That is about 1% of the placed
+cells.
+
+Every input of a spare gate, and the D input of a spare flop, is tied to its
+group's TIELO, and the outputs are open, so the gates never switch. The gates
+are marked dont_touch in the database, so no repair removes them. The flops
+are not, because a dont_touch flop stops the clock tree builder. Each spare
+flop is already clocked, from the leaf net of its nearest register, which sits
+behind a clock gate, and it is on a scan chain. A metal-only change uses a
+group by cutting the tie from the inputs that it needs and wiring them and the
+output in the metal layers, with the base layers of the block unchanged. A
+``REVISION`` bit is changed by moving its net from its own tie cell to the tie
+of the other value that stands beside it. Such a change keeps the frozen
+placement and base layers, and it needs a new extraction and sign-off run of
+its own.
 
 Power
 -----

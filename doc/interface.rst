@@ -401,7 +401,7 @@ Scan
 
 With ``scan_en`` high every flop shifts, the memories are neither read nor
 written, and every clock gate is open. The eight ``clk`` chains and the
-``reg_clk`` chain are balanced within their domain. Chains invert between flops,
+``reg_clk`` chain are balanced within their domain to four flops. Chains invert between flops,
 because the kit's scan flop has only an inverted output, so a chain with an odd
 number of flops delivers its data inverted at ``scan_out``. Both resets are held
 high while shifting. In this build the chains are:
@@ -409,8 +409,11 @@ high while shifting. In this build the chains are:
 =============  ===========  ======  ===============
 Chains         Clock        Flops   At ``scan_out``
 =============  ===========  ======  ===============
-0 and 1        ``clk``      574     as shifted in
-2 to 7         ``clk``      573     inverted
+0, 1, 6, 7     ``clk``      579     inverted
+2              ``clk``      578     as shifted in
+3              ``clk``      575     inverted
+4              ``clk``      576     as shifted in
+5              ``clk``      577     inverted
 8              ``reg_clk``  88      as shifted in
 =============  ===========  ======  ===============
 

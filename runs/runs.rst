@@ -19,6 +19,9 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 07      2371e3a   detailed route   \+9.9     0           \+3.9     0           0       34,955
 08      0c7a9df   global route     \+16.4    0           \+13.5    0           n/a     35,067
 08      e58d0f6   ECO, sign-off    \+12.8    0           \+5.0     0           0       35,067
+09      7387fc3   1.1 patch route  -8.9      -105.5      -6.5      0           0       n/a
+09      7387fc3   1.1 patch route  \+12.9    0           -0.7      0           0       n/a
+10      68158cc   1.1 sign-off     \+13.7    0           \+1.9     0           0       35,136
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -32,4 +35,11 @@ detailed route come from OpenROAD's extraction of the routed layout; that run st
 its sign-off (run record 07). Records: 01 (synthesis and window depth), 02
 (placement), 03 (first full pass), 04 (RTL freeze), 05 (closure of the clock
 tree, repair and the ECO), 06 (sign-off after the ECO), 07 (dummy-load
-leaves, threshold swaps and trimming the tree), 08 (release run).
+leaves, threshold swaps and trimming the tree), 08 (release run of 1.0), 09
+(release 1.1 patch, first routes), 10 (release run of 1.1).
+
+Run 09 figures come from OpenROAD's extraction of the patched routed layout
+before any repair (hold at FF). Both of its rows were built from commit 7387fc3
+with working changes, which commit cde71cd holds in their final form. Run 10 figures come from the sign-off
+command (SIGNOFF FAIL on two open items, run record 10); its area is the
+finishing stage's design area.

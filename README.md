@@ -9,67 +9,110 @@ SRAM macros: the window store is sixteen `fakeram7_64x256` macros, four deep in
 each of four banks, because the memory release withdraws the 256x256 shape that
 the store was first planned on.
 
-The design is **signed off**: `make signoff` at commit e58d0f6 (runs/08)
-ended in `SIGNOFF PASS asana_book: 28 passed` (not applicable: frozen,
-antenna, rebuilt, levels, faults, record), every project check that it runs
-passed, and `signoff/pending` is empty. `signoff run --release` on the same
-build then gave `SIGNOFF PASS asana_book: 29 passed` with nothing open. Release 1.0 is the commit that lands
-with this README. The commits after e58d0f6 change only documents, the run
-records, the pending list (emptied before the run) and the figures that
-`--record` wrote to runs/signoff.csv.
+This is release 1.1. It adds record bit 11 `lost`, which tells the trigger
+block that the book a record shows has lost depth that no update removed, and
+the `REVISION` field of `INFO` (0x11), each bit from its own tie cell. It was
+made as an ECO on the routed database of release 1.0, the way a change is
+made once the chip has placed the block, and it adds spare cells for later
+metal-only changes.
+
+Release 1.1 is **not signed off**. Its release run (runs/10, `make signoff`
+at commit 68158cc) ended in `SIGNOFF FAIL asana_book: 27 passed; failed:
+equiv, clocks`. Two items stay open and stand in `signoff/pending`, so a run
+with that list ends in SIGNOFF OPEN:
+
+- `clocks`, clock-pin slew at TT: 81.5 ps against 60 ps at
+  `u_publisher.p5_lost`, 13 of 4,710 clock pins over. The patch clocks each new
+  and spare flop from the leaf net of its nearest neighbour on the same clock
+  gate, and some leaf nets gained a long branch.
+- `equiv`, registers: the next states of 20 of the 30 spare flops are left
+  undecided. The synthesized netlist has no such flops.
+
+Every other check of the sign-off command passed, `frozen` among them. `signoff
+run --release` was not run, since nothing may be open there. Release 1.0
+(commit 0906db1, runs/08) stays the signed-off release.
 
 ## Targets and results
 
-Figures are from runs/08 (make signoff, commit e58d0f6), from the sign-off
+Figures are from runs/10 (make signoff at commit 68158cc), from the sign-off
 command unless the run column names a project check. Those that rest on the
 SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup +12.8 ps | runs/08 |
-| Hold, every corner and mode | 0 ps | +5.0 ps at FF (+14.3 TT, +20.5 SS) | runs/08 |
-| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/08 |
-| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/08 |
-| Ingress stall of one re-center | at most 8 cycles | 6 cycles | bench, worst run, runs/08 |
-| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on netlists, databases and hand-off views | runs/08 |
-| Placed cells | about 50,000 | 49,034 | runs/08 |
-| Starting utilization | 52% | 51.99% (53.9% as placed) | runs/08 |
-| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2) | runs/08 |
-| Clock skew at registers | 80 ps | 55.3 ps (sign-off); clk 60.1 ps SS, 54.7 ps FF (own check) | runs/08 |
-| Clock insertion delay | 350 ps | 275.0 ps mean (sign-off); clk latest 326.8 ps SS, 223.1 ps FF (own check) | runs/08 |
-| Clock-pin slew at TT | 60 ps | 44.7 ps | runs/08 |
-| Signal slew and capacitance | Liberty and SDC | met | runs/08 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS passes | runs/08 |
-| Flops behind clock gates | at least 90% | 96.9% (4,528 of 4,674) | own check, runs/08 |
-| Idle standard-cell power | at most 15% of full load | 5.9% (0.65 of 11.08 mW) | own check, runs/08 |
-| SLVT share | at most 25% of cells | 8.1% (3,977 of 49,034) | own check, runs/08 |
-| Static IR drop per rail | 3% | 1.39% (9.76 mV, estimate) | runs/08 |
-| Power at the workload | | 92.2 mW, 80.3 mW of it in macros (estimate) | runs/08 |
+| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup +13.7 ps | runs/10 |
+| Hold, every corner and mode | 0 ps | +1.9 ps at FF | runs/10 |
+| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/10 |
+| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/10 |
+| Ingress stall of one re-center | at most 8 cycles | 6 cycles | bench, worst run |
+| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on both releases' netlists and the databases | runs/10 |
+| Placed cells | about 50,000 | 49,692 | runs/10 |
+| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2), unchanged | runs/10 |
+| Clock skew at registers | 80 ps | 69.6 ps | runs/10 |
+| Clock insertion delay | 350 ps | 280.0 ps mean at SS | runs/10 |
+| Clock-pin slew at TT | 60 ps | **81.5 ps, open** | runs/10 |
+| Signal slew and capacitance | Liberty and SDC | met | runs/10 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | runs/10 |
+| Equivalence with the 1.1 synthesis | proved | **20 spare flops undecided, open**; outputs, clocks, resets and macro inputs proved | runs/10 |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | pass: cells_added 804, cells_removed 184, cells_resized 11, cells_moved 0, nets_rerouted 1,393 | runs/10 |
+| SLVT share | at most 25% of cells | 8.1% (4,001 of 49,692) | runs/10 |
+| Static IR drop per rail | 3% | 1.35% (9.44 mV, estimate) | runs/10 |
+| Power at the workload | | 92.3 mW, 80.3 mW of it in macros (estimate) | runs/10 |
+| Spare cells | about 1% of placed cells | 482 in 30 groups (0.97%) | patch report, runs/10 |
 
-What is closed: every check of the sign-off command and every project check
-(issues of closure and hand-off). What is open: nothing on the pending list.
-The margins are thin (hold +5.0 ps, setup +12.8 ps), and the weaknesses that
-runs/08 lists stand: the clock-tree self-test overwrites the check's log
-files, and the ECO's repair does not read extracted parasitics, so it runs
-only on misses that the extracted layout shows.
+Project checks of runs/10: the clock-tree check passed at SS, TT and FF in
+both modes (clk latest 343.2 ps and skew 76.9 ps at SS), the scan shift
+simulation passed through all nine chains (4,710 of 4,710 flops, 0
+mismatches), the four-state simulation passed (0 unknowns), and the floorplan
+and withdrawn-shape checks passed. Run record 10 gives the rest.
 
-`make signoff` must run without `-j`: in runs/06 `-j3` raced on a shared
-stamp file. No flow script may be edited while a stage runs, since OpenROAD
-reads its script as it goes (runs/07).
+![Routed layout of release 1.1 (runs/10): macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
 
-![Routed layout of runs/08: macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
+## Releases
+
+### Release 1.1
+
+Release 1.1 is the landing commit of this README. Its product change
+(record bit 11 `lost`, `INFO` `REVISION` 0x11) is the patch
+`eco/release_1_1.patch`, which make applies to a copy of `rtl/` and `tb/` in
+`build/eco/source`. Make then builds it on top of release 1.0:
+
+1. Release 1.0's database, from `rtl/` and `flow/` as released
+   (`build/asana_book/final.odb`).
+2. Synthesis of the 1.1 sources with release 1.0's settings
+   (`build/eco/synth/asana_book.v`, the `files.synth` of the sign-off).
+3. The sinks whose logic changed, from both releases' RTL in Yosys's generic
+   gates (`eco/generic.tcl`, `eco/changed_sinks.py`): 21 sinks.
+4. The patch (`eco/patch.tcl`, `eco/cones.tcl`, `eco/spares.tcl`,
+   `eco/chains.tcl`): the changed cones copied from the 1.1 synthesis with
+   every release 1.0 cell locked, the dead gates swept, the spare cells, the
+   new flops on their neighbours' clock gates and on the scan chains, and an
+   incremental global route and a detailed route. Its report,
+   `build/eco/patch_report.txt`, lists what it added, removed and rerouted.
+5. Repair on extracted parasitics (`eco/repair.tcl`), the spare gates' supply
+   pins (`eco/supply.tcl`), fill, GDS and views.
+
+`signoff/asana_book.toml` reads the 1.1 files, and its `[frozen]` table
+(`signoff/asana_book_frozen.toml`, written by `eco/frozen_list.py` from the
+patch report and the repair list) starts from release 1.0's final database,
+keeps ports, pins, pin order, outline, placement and clock tree, and lists the
+184 removed cells, the 36 added flops and the 11 clock cells whose threshold
+the repair swapped.
+
+To rebuild, make `build/` a link to an empty folder with about 35 GB free and
+run `make signoff CORES=8`: about 2 hours for release 1.0, then about 75
+minutes for the 1.1 stages (the patch's detailed route takes 33 minutes and
+27 GB), and the sign-off run and checks. Run 10 reused release 1.0's build,
+which make found up to date by content.
 
 ### Release 1.0
 
-Release 1.0 is the landing commit of this README. To rebuild it, check out
-that commit, make `build/` a link to an empty folder with about 30 GB free,
-and run `make signoff CORES=8` (about 2.5 hours on 8 cores, detailed routing
-takes 27 GB). It builds the restricted platform, synthesis, the layout to
-GDS, runs the sign-off command with `--record`, every project check and
-`make views`, which writes the hand-off views to `build/views/`: routed GDS,
-netlist with and without supply pins, one standalone SDC for each mode
-(`func`, `shift`), LEF abstract, Liberty models at SS and FF, SPEF for each
-corner, and `scripts/setup_platform.tcl` for the restricted platform.
+Release 1.0 is commit 0906db1, signed off by run 08 (`SIGNOFF PASS`, 28
+checks, and 29 with `--release`). Its sources and flow scripts are the ones in
+`rtl/`, `tb/` and `flow/`, which main keeps as released, so `make finish`
+rebuilds release 1.0's database exactly (`build/asana_book/final.odb`), and
+`make signoff` starts from it. To sign off release 1.0 itself, check out commit
+0906db1 and run `make signoff CORES=8` there (about 2.5 hours, runs/08).
 
 ## Using the repository
 
@@ -79,13 +122,17 @@ corner, and `scripts/setup_platform.tcl` for the restricted platform.
 | `make bench` | sign-off of the RTL and testbench |
 | `make synth` | synthesis on the restricted platform |
 | `make place` | floorplan, power grid, placement and repair |
-| `make finish` | scan stitching, clock tree, routing, final database and GDS |
+| `make finish` | release 1.0: scan stitching, clock tree, routing, final database and GDS |
+| `make eco-source` | release 1.1 sources: the patch of `eco/` applied to a copy of `rtl/` and `tb/` |
+| `make eco-synth` | synthesis of release 1.1 (its `files.synth`) |
+| `make eco-patch` | the patch on release 1.0's final database: changed cones, spare cells, chains, incremental routing |
+| `make eco-finish` | repair on extracted parasitics, fill, final database and GDS of release 1.1 |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | the whole build, the sign-off command and every project check |
+| `make signoff` | the whole build of both releases, the sign-off command on release 1.1 and every project check |
 | `make check-floorplan`, `make check-withdrawn` | the project's floorplan and withdrawn-shape checks |
 | `make model` | the Murphi models (outside CI, needs the apt package rumur) |
 
-`.ci/run` runs the targets of `make ci`, which builds the restricted platform, synthesizes,
+`.ci/run` runs the targets of `make ci`, which applies the release 1.1 patch to a copy of the sources, builds the restricted platform, synthesizes release 1.0,
 places through global placement, checks the floorplan and the withdrawn macro
 shape, runs the early sign-off on the placed database, and runs the sign-off
 command on the lock, design, testbench, coverage and mutants.
@@ -96,8 +143,10 @@ Yosys, Verilator, Icarus Verilog, Tcl, GNU make, and rumur for the models.
 Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 
 RTL freeze is declared at commit 25f5130 (runs/04): the RTL and the outline
-below are fixed, and an RTL change now needs a reason from a report, a review or
-a failing test, named in its commit.
+are fixed, and an RTL change needs a reason from a report, a review, a failing
+test or a product requirement, named in its commit. Since release 1.0 an RTL
+or testbench change is a patch in `eco/`, and `rtl/` and `tb/` stay as
+released.
 
 This is one flat level (`asana_book`), so there is no hierarchy and no flat
 timing across levels.
