@@ -31,7 +31,8 @@ For the top level:
 * The scan chains gained 36 flops, so their lengths changed (see `Scan`_).
 * Timing at the ports: the port budgets are unchanged. The clock arrivals
   that the hand-off SDCs add to the port delays come from the release 1.1
-  layout (see `Port timing`_).
+  layout and are 4 to 6 ps later for ``clk`` than in release 1.0 (see `Port
+  timing`_).
 
 Hand-off views
 --------------
@@ -486,8 +487,8 @@ reference pins in its header:
 ==============  ===============  ===============
 Clock           Late (ps)        Early (ps)
 ==============  ===============  ===============
-``clk``         299.7              250.2
-``reg_clk``     150.8              129.6
+``clk``         303.9              256.1
+``reg_clk``     151.4              130.1
 ==============  ===============  ===============
 
 These values hold at the slow corner only. At the fast corner the block's clock
@@ -646,7 +647,7 @@ chip's budget assumes for an engine between feed bursts.
 =====================  ======================  ======================
 Condition              Standard cells (mW)     Total (mW)
 =====================  ======================  ======================
-Sustained workload     11.08                      92.2
+Sustained workload     11.09                      92.3
 Idle                   0.65                       not measured
 =====================  ======================  ======================
 
@@ -665,7 +666,7 @@ only one macro of a bank is enabled at a time).
 ======  =========================  ==========================
 Rail    Block drop (mV)            Share of the 3% budget
 ======  =========================  ==========================
-VDD     9.76 (worst rail)          1.39% of 0.7 V
+VDD     9.44 (worst rail)          1.35% of 0.7 V
 VSS     see VDD                    see VDD
 ======  =========================  ==========================
 

@@ -304,7 +304,8 @@ check-vt:
 	env VT_DATABASE=$(CURDIR)/$(VT_DATABASE) VT_LIMIT=0.25 $(CHECK_RUN) scripts/check_vt.tcl $(call check_log,$(VT_WORK)/check.log)
 	sed -n '/^Database/,$$p' $(VT_WORK)/check.log
 
-# The check must fail on a copy with every LVT cell that has an SLVT twin swapped to it.
+# The check must fail on a copy with every LVT cell that has an SLVT twin
+# swapped to it. The copy clears dont_touch, which the spare gates carry.
 define slvt_copy
 read_db $(CURDIR)/$(VT_DATABASE)
 foreach inst [[ord::get_db_block] getInsts] {
@@ -312,6 +313,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regsub {_L$$} $$name _SL twin_name]} {
     set twin [[ord::get_db] findMaster $$twin_name]
     if {$$twin ne "NULL"} {
+      $$inst setDoNotTouch 0
       $$inst swapMaster $$twin
     }
   }

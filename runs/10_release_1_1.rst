@@ -27,7 +27,16 @@ nothing open. Of the project checks that ``make signoff`` runs, these
 passed: the withdrawn-shape check on both releases' netlists and databases,
 the floorplan check, the clock-tree check at SS, TT and FF in both modes and
 its self-test (in a folder of its own), the scan shift simulation (4,710 of
-4,710 flops on nine chains, 0 mismatches) and the four-state simulation.
+4,710 flops on nine chains, 0 mismatches), the four-state simulation, idle
+power (5.9%, 0.65 of 11.09 mW), clock gating (96.9% of 4,710 flops) and the
+SLVT share (8.1% of 49,692 cells), the self-tests of the scan, four-state,
+idle-power and gating checks, the hand-off views with their check and
+self-test, the withdrawn-shape check on the views with its self-test, and the
+layout picture (runs/asana_book_layout.png). make ended with status 2: the
+sign-off run failed as above, and the SLVT check's self-test stopped
+(ODB-0368) because its all-SLVT copy tried to swap the dont_touch spare gates.
+The self-test now clears dont_touch in its copy, and ``make check-vt-selftest``
+then failed the copy as it should (100% SLVT).
 
 Patch
 -----

@@ -58,13 +58,16 @@ SRAMs' typical-only views are estimates.
 | SLVT share | at most 25% of cells | 8.1% (4,001 of 49,692) | runs/10 |
 | Static IR drop per rail | 3% | 1.35% (9.44 mV, estimate) | runs/10 |
 | Power at the workload | | 92.3 mW, 80.3 mW of it in macros (estimate) | runs/10 |
+| Flops behind clock gates | at least 90% | 96.9% of 4,710 | own check, runs/10 |
+| Idle standard-cell power | at most 15% of full load | 5.9% (0.65 of 11.09 mW) | own check, runs/10 |
 | Spare cells | about 1% of placed cells | 482 in 30 groups (0.97%) | patch report, runs/10 |
 
 Project checks of runs/10: the clock-tree check passed at SS, TT and FF in
 both modes (clk latest 343.2 ps and skew 76.9 ps at SS), the scan shift
 simulation passed through all nine chains (4,710 of 4,710 flops, 0
-mismatches), the four-state simulation passed (0 unknowns), and the floorplan
-and withdrawn-shape checks passed. Run record 10 gives the rest.
+mismatches), the four-state simulation passed (0 unknowns), the idle-power,
+clock-gating and SLVT-share checks passed, and the floorplan and
+withdrawn-shape checks passed. Run record 10 gives the rest.
 
 ![Routed layout of release 1.1 (runs/10): macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
 
