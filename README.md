@@ -18,8 +18,8 @@ metal-only changes.
 
 Release 1.1 is **not signed off**. Its release run (runs/10, `make signoff`
 at commit 68158cc) ended in `SIGNOFF FAIL asana_book: 27 passed; failed:
-equiv, clocks`. Two items stay open and stand in `signoff/pending`, so a run
-with that list ends in SIGNOFF OPEN:
+equiv, clocks`. Two items stay open and stand in `signoff/pending`, and
+`signoff run --only equiv,clocks` with that list reports both as open:
 
 - `clocks`, clock-pin slew at TT: 81.5 ps against 60 ps at
   `u_publisher.p5_lost`, 13 of 4,710 clock pins over. The patch clocks each new
