@@ -23,14 +23,51 @@ proc nearest {inst candidates} {
 #
 # A patch register takes the clock net of the nearest release 1.0 register
 # that shares its clock gate in the new netlist, so it joins that gate's
-# branch of the tree. A spare flop takes the clock of the nearest register
-# of its region. Both take that register's scan enable.
+# branch of the tree, and takes that register's scan enable. A spare flop
+# takes the clock of the nearest register of its region; its scan input and
+# enable are tied low with its data input, and it joins no chain (below).
+#
+# A flop farther than clock_reach from the driver of that leaf net gets a
+# leaf buffer of its own: a copy of the leaf driver, fed from the driver's
+# input and placed beside it, so that the leaf net gains no long branch and
+# the flop's clock arrives at the level of its neighbours'. In run 10 the
+# lost bit's last stage hung 65 um from its leaf driver, and the leaf's
+# slew rose to 81 ps at the typical corner.
+set clock_reach 15.0
+set clock_buffer_master BUFx2_ASAP7_75t_SL
+set ::clock_buffers {}
 proc borrow_clock {inst neighbour} {
-  foreach pin {CLK SE} {
-    set net [[$neighbour findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    lappend ::moved_pins [$net getName]
+  set leaf [[$neighbour findITerm CLK] getNet]
+  set driver [[net_driver $leaf] getInst]
+  lassign [$inst getLocation] x1 y1
+  lassign [$driver getLocation] x2 y2
+  set reach [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([$::block getDbUnitsPerMicron])}]
+  if {$reach <= $::clock_reach} {
+    [$inst findITerm CLK] connect $leaf
+    lappend ::moved_pins [$leaf getName]
+    return
   }
+  # A leaf driven by a buffer gets a copy of that buffer; one driven by a
+  # clock gate gets a buffer on the leaf net, beside the gate.
+  set input [$driver findITerm A]
+  if {$input ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set feed [$input getNet]
+    set master [[$driver getMaster] getName]
+  } else {
+    set feed $leaf
+    set master $::clock_buffer_master
+  }
+  set cell [add_cell $master eco_clock_leaf_[incr ::eco_count]]
+  [$cell findITerm A] connect $feed
+  set output [new_net eco_clock_net_[incr ::eco_count]]
+  [$cell findITerm Y] connect $output
+  [$inst findITerm CLK] connect $output
+  $cell setLocation $x2 $y2
+  $cell setPlacementStatus PLACED
+  lappend ::moved_pins [$feed getName]
+  lappend ::clock_buffers $cell
+  puts [format "Clock of %s: leaf buffer %s %s beside %s, %.1f um away" [plain_name $inst] \
+    [$cell getName] $master [plain_name $driver] $reach]
 }
 
 foreach entry $new_registers {
@@ -50,11 +87,28 @@ foreach entry $new_registers {
   }
   set neighbour [nearest $register $neighbours]
   borrow_clock $register $neighbour
+  set enable [[$neighbour findITerm SE] getNet]
+  [$register findITerm SE] connect $enable
+  lappend ::moved_pins [$enable getName]
   puts "Clock of [plain_name $register] from [plain_name $neighbour]"
 }
+
+# Spare flops
+#
+# A spare flop's data, scan input and scan enable are tied to its group's
+# TIELO, and its output is left open, so it stands outside the scan chains
+# and holds 0. On a chain, with its output driving the next scan input, the
+# equivalence check of run 10 left 20 of the 30 spare flops' next states
+# undecided; outside them it decides all. A change that takes a spare flop
+# into use links it into the nearest chain in metal, as this patch does for
+# its own registers.
 foreach entry $::spare_flops {
   lassign $entry flop region
   borrow_clock $flop [nearest $flop [region_registers [dict get $spare_regions $region]]]
+  set tie [[$flop findITerm D] getNet]
+  foreach pin {SI SE} {
+    [$flop findITerm $pin] connect $tie
+  }
 }
 
 # Clock domain of a register, traced back to its port
@@ -204,7 +258,7 @@ proc insert_register {inst} {
   puts [format "Scan: %s joins chain %d after %s, %.1f um more wire" [plain_name $inst] $best_index [plain_name $after] [expr {$best_cost / 1000.0}]]
 }
 
-foreach entry [concat $new_registers $::spare_flops] {
+foreach entry $new_registers {
   insert_register [lindex $entry 0]
 }
 
@@ -228,6 +282,7 @@ set chain_file [open $results_dir/scan_chains.txt w]
 puts $chain_file "# Scan chains in shift order, from scan_in to scan_out."
 puts $chain_file "# Every register is an SDFH whose QN feeds the next SI, so the data inverts at each register."
 puts $chain_file "# chain INDEX CLOCK INPUT OUTPUT LENGTH, then one register a line: INDEX POSITION INSTANCE"
+puts $chain_file "# spare INSTANCE: a spare flop outside the chains, its output open"
 foreach index $chain_indices {
   lassign [dict get $chains $index] port registers
   puts $chain_file "chain $index $port scan_in\[$index\] scan_out\[$index\] [llength $registers]"
@@ -236,5 +291,8 @@ foreach index $chain_indices {
     puts $chain_file "$index $position [plain_name $inst]"
     incr position
   }
+}
+foreach entry $::spare_flops {
+  puts $chain_file "spare [plain_name [lindex $entry 0]]"
 }
 close $chain_file

@@ -67,6 +67,12 @@ set delay_step 12.0
 # zero, and the slack below which a delay cell goes in.
 set hold_target 3.0
 set delay_below 1.0
+# Setup target of the swaps at the slow corner, in ps: the worst setup slack
+# of release 1.0 (12.8 ps, run 08), so that the patch gives back, where
+# swaps can, the margin that its new loads take. In run 11 the two new gates
+# on the buffered rec_ready net took release 1.0's rec_ready to
+# u_record_fifo.out_data path from +13.2 to +7.8 ps.
+set setup_target 13.0
 
 proc report_repair_timing {title} {
   puts "Timing $title"
@@ -95,7 +101,7 @@ if {$part eq "find"} {
   foreach inst [$block getInsts] {
     dict set original [$inst getName] [[$inst getMaster] getName]
   }
-  vt_swap_paths max L SL 3.0 3.0 10
+  vt_swap_paths max L SL $setup_target 3.0 10
   vt_swap_paths min SL L $hold_target 3.0 10
   vt_swap_slew 3.0
   report_repair_timing "after threshold swaps"

@@ -10,7 +10,8 @@
 # dont_touch once placed (the detailed placer does not move a dont_touch
 # cell), so no repair removes them; the flops stay free, because a
 # dont_touch flop stops the clock tree builder. Each spare flop is clocked from its nearest
-# register, which sits behind a clock gate, and joins a scan chain.
+# register, which sits behind a clock gate; its scan input and enable are
+# tied low too, and it stays outside the scan chains (eco/chains.tcl).
 
 set spare_common {
   SDFHx1 1 INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1

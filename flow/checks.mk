@@ -94,11 +94,16 @@ check-scan: $(SCAN_WORK)/netlist.v $(ICARUS_CELLS)
 	    --models $(MACRO_MODELS) --cells $(ICARUS_CELLS) --work $(SCAN_WORK)/simulation
 
 # The check must fail on a copy of the netlist in which one scan input of
-# chain 3 skips a register, simulated against the intact chain lengths.
+# chain 3 skips a register, simulated against the intact chain lengths. The
+# flow's chain description, where there is one, names the spare flops that
+# stand outside the chains.
+SCAN_DESCRIPTION_ARGUMENT = $(if $(shell grep -s "^Chains: stitched" $(SCAN_WORK)/netlist.log),--description $(SCAN_DESCRIPTION))
 check-scan-selftest: $(SCAN_WORK)/netlist.v $(ICARUS_CELLS)
 	mkdir -p $(SCAN_WORK)/selftest
-	$(SCAN_SIM) trace $< --cells $(ICARUS_CELLS) $(MACRO_MODELS) --out $(SCAN_WORK)/selftest/chains.txt > /dev/null
-	$(SCAN_SIM) rewire $< --cells $(ICARUS_CELLS) $(MACRO_MODELS) --chain 3 --out $(SCAN_WORK)/selftest/broken.v
+	$(SCAN_SIM) trace $< --cells $(ICARUS_CELLS) $(MACRO_MODELS) $(SCAN_DESCRIPTION_ARGUMENT) \
+	    --out $(SCAN_WORK)/selftest/chains.txt > /dev/null
+	$(SCAN_SIM) rewire $< --cells $(ICARUS_CELLS) $(MACRO_MODELS) $(SCAN_DESCRIPTION_ARGUMENT) \
+	    --chain 3 --out $(SCAN_WORK)/selftest/broken.v
 	@if $(SCAN_SIM) simulate $(SCAN_WORK)/selftest/broken.v --chains $(SCAN_WORK)/selftest/chains.txt \
 	    --bench tb/scan_shift_tb.sv --models $(MACRO_MODELS) --cells $(ICARUS_CELLS) \
 	    --work $(SCAN_WORK)/selftest/simulation > $(SCAN_WORK)/selftest/simulate.log 2>&1; then \
@@ -106,12 +111,27 @@ check-scan-selftest: $(SCAN_WORK)/netlist.v $(ICARUS_CELLS)
 	@grep -q "^MISMATCH chain 3 " $(SCAN_WORK)/selftest/simulate.log || \
 	    { cat $(SCAN_WORK)/selftest/simulate.log; echo "scan_shift_sim failed for another reason"; exit 1; }
 	@if $(SCAN_SIM) trace $(SCAN_WORK)/selftest/broken.v --cells $(ICARUS_CELLS) $(MACRO_MODELS) \
+	    $(SCAN_DESCRIPTION_ARGUMENT) \
 	    --out $(SCAN_WORK)/selftest/broken_chains.txt > $(SCAN_WORK)/selftest/trace.log 2>&1; then \
 	    cat $(SCAN_WORK)/selftest/trace.log; echo "the chain trace passed a broken chain"; exit 1; fi
 	@grep -q "are on no chain" $(SCAN_WORK)/selftest/trace.log || \
 	    { cat $(SCAN_WORK)/selftest/trace.log; echo "the chain trace failed for another reason"; exit 1; }
 	@grep -E "^(MISMATCH|FIGURE scan_mismatches|SCAN)" $(SCAN_WORK)/selftest/simulate.log
 	@grep -E "^ERROR" $(SCAN_WORK)/selftest/trace.log
+	@# A description whose spare flops include a register of chain 0 must fail
+	@if grep -q "^spare " $(SCAN_DESCRIPTION) 2>/dev/null; then \
+	    { cat $(SCAN_DESCRIPTION); awk '$$1 == "0" && $$2 == "0" {print "spare " $$3}' $(SCAN_DESCRIPTION); } \
+	        > $(SCAN_WORK)/selftest/spare_description.txt; \
+	    if $(SCAN_SIM) trace $< --cells $(ICARUS_CELLS) $(MACRO_MODELS) \
+	        --description $(SCAN_WORK)/selftest/spare_description.txt \
+	        --out $(SCAN_WORK)/selftest/spare_chains.txt > $(SCAN_WORK)/selftest/spare_trace.log 2>&1; then \
+	        cat $(SCAN_WORK)/selftest/spare_trace.log; echo "the chain trace passed a chained spare flop"; exit 1; fi; \
+	    grep -q "^ERROR spare flop .* is on a chain" $(SCAN_WORK)/selftest/spare_trace.log || \
+	        { cat $(SCAN_WORK)/selftest/spare_trace.log; echo "the spare test failed for another reason"; exit 1; }; \
+	    grep -E "^ERROR spare" $(SCAN_WORK)/selftest/spare_trace.log; \
+	else \
+	    echo "no spare flops in $(SCAN_DESCRIPTION): the spare flop test does not apply"; \
+	fi
 	@echo "scan_shift_sim fails as it should"
 
 # Four-state simulation

@@ -150,7 +150,7 @@ class Netlist:
         self.instances[name] = {"cell": cell, "pins": pins}
 
 
-def trace_chains(netlist):
+def trace_chains(netlist, spares=()):
     errors = []
     chains = []
     on_chain = set()
@@ -200,7 +200,20 @@ def trace_chains(netlist):
         chains.append({"index": index, "flops": flops, "parity": inversions % 2})
 
     sequential = [name for name, instance in netlist.instances.items() if SEQUENTIAL_CELL.match(instance["cell"])]
-    off_chain = [name for name in sequential if name not in on_chain]
+    # A spare flop of the description stands outside the chains, and then
+    # drives nothing: a flop that a change has taken into use must be on a
+    # chain again.
+    for spare in spares:
+        instance = netlist.instances.get(spare)
+        if instance is None or not SEQUENTIAL_CELL.match(instance["cell"]):
+            errors.append(f"spare flop {spare} is not a flop of the netlist")
+        elif spare in on_chain:
+            errors.append(f"spare flop {spare} is on a chain")
+        else:
+            for pin in ("Q", "QN"):
+                if instance["pins"].get(pin):
+                    errors.append(f"spare flop {spare} drives net {instance['pins'][pin]} from {pin}")
+    off_chain = [name for name in sequential if name not in on_chain and name not in spares]
     if off_chain:
         errors.append(f"{len(off_chain)} of {len(sequential)} sequential cells are on no chain, first {off_chain[0]}")
     return chains, len(sequential), errors
@@ -226,7 +239,9 @@ def read_chains(path):
 
 
 def read_description(path):
+    """Chains by index, and the spare flops that stand outside them."""
     chains = {}
+    spares = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
@@ -240,9 +255,11 @@ def read_description(path):
             if int(fields[1]) != len(chain["flops"]):
                 raise CheckError(f"{path}:{number}: position {fields[1]} out of order")
             chain["flops"].append(fields[2])
+        elif fields[0] == "spare" and len(fields) == 2:
+            spares.append(fields[1])
         else:
             raise CheckError(f"{path}:{number}: line not understood: {line}")
-    return chains
+    return chains, spares
 
 
 def compare_description(chains, description):
@@ -269,13 +286,17 @@ def compare_description(chains, description):
 
 def command_trace(arguments):
     netlist = Netlist(arguments.netlist, read_cell_outputs(arguments.cells))
-    chains, sequential, errors = trace_chains(netlist)
+    description, spares = ({}, [])
     if arguments.description:
-        errors += compare_description(chains, read_description(arguments.description))
+        description, spares = read_description(arguments.description)
+    chains, sequential, errors = trace_chains(netlist, spares)
+    if arguments.description:
+        errors += compare_description(chains, description)
         print(f"Chains compared with {arguments.description}")
     for chain in chains:
         print(f"FIGURE scan_chain_{chain['index']}_length {len(chain['flops'])} parity {chain['parity']}")
     print(f"FIGURE scan_flops_on_chains {sum(len(c['flops']) for c in chains)} of {sequential}")
+    print(f"FIGURE scan_spare_flops_outside {len(spares)}")
     for error in errors:
         print(f"ERROR {error}")
     if errors:
@@ -286,7 +307,8 @@ def command_trace(arguments):
 
 def command_rewire(arguments):
     netlist = Netlist(arguments.netlist, read_cell_outputs(arguments.cells))
-    chains, _, errors = trace_chains(netlist)
+    spares = read_description(arguments.description)[1] if arguments.description else []
+    chains, _, errors = trace_chains(netlist, spares)
     if errors:
         raise CheckError(f"{arguments.netlist} has no clean chains to break: {errors[0]}")
     flops = chains[arguments.chain]["flops"]
@@ -373,6 +395,7 @@ def main():
     rewire = commands.add_parser("rewire")
     rewire.add_argument("netlist")
     rewire.add_argument("--cells", nargs="+", required=True)
+    rewire.add_argument("--description")
     rewire.add_argument("--chain", type=int, default=3)
     rewire.add_argument("--out", required=True)
 
