@@ -231,6 +231,7 @@ Release 1.1
 Release 1.1 adds the ``lost`` record bit and the ``REVISION`` field as a patch on
 release 1.0's routed database. The rows below are the findings of the review of
 release 1.0 and the hazards of the change itself, each with the case that fails.
+V7 and V8 are failures of the sign-off run of run record 10.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +266,12 @@ release 1.0 and the hazards of the change itself, each with the case that fails.
      - moderate
      - The patch adds no logic to the modify stage and only one load each on
        the two counter events. The path is the first place to look for margin.
-     - release run record: slack of that path before and after the patch
+       The patch's two loads on the buffered ``rec_ready`` net took another
+       path, ``rec_ready`` to ``u_record_fifo.out_data``, from +13.2 to
+       +7.8 ps; the ECO's repair now swaps thresholds up to release 1.0's
+       worst slack (13.0 ps target), which took it to +13.6 ps.
+     - run records 11 and 12: that path at +13.6 ps against +12.8 ps in
+       release 1.0; worst setup slack of the design +13.6 ps
    * - V4
      - Synthesis folds constants, so a ``REVISION`` written as a constant has no
        cell, and a metal-only change cannot set it.
@@ -293,3 +299,23 @@ release 1.0 and the hazards of the change itself, each with the case that fails.
        their cones are copied from the new synthesis.
      - ``equiv`` (layout against the 1.1 synthesis) and ``frozen`` of the release
        run
+   * - V7
+     - The patch hung each new flop on the leaf net of its nearest neighbour on
+       the same clock gate. ``u_publisher.p5_lost`` sits 65 um from that leaf's
+       driver, and the branch took the leaf's clock pins to 81.5 ps of slew at
+       TT, over the specification's 60 ps (run 10).
+     - serious
+     - A flop more than 15 um from its leaf driver gets a leaf buffer of its
+       own, a copy of the driver placed beside it; the frozen table lists the
+       five such buffers as additions to the clock tree.
+     - ``clocks`` of runs 11 and 12 (worst 59.4 ps at TT); ``frozen``
+   * - V8
+     - Spare flops linked into the scan chains, with their output driving the
+       next scan input, leave the equivalence check undecided for 20 of 30
+       of them (run 10), so the release cannot be signed off.
+     - serious
+     - Spare flops have D, SI and SE tied low and their output open, outside
+       the chains. The chain file lists them, and the scan check accepts them
+       only with open outputs. A change that uses one links it into a chain in
+       metal.
+     - ``equiv`` of runs 11 and 12; ``make check-scan`` and its self-test

@@ -10,7 +10,7 @@ Inside are 22 SRAM macros and about 50,000 cells, clocked by ``clk`` at
 ports, the register map and the outcome of each reset are specified in the
 Asana-BOOK interface, and the design itself in the Asana-BOOK design
 specification. These notes describe release 1.1, signed off by the release run
-of run record 10, and every figure below comes from that run unless it names
+of run record 12, and every figure below comes from that run unless it names
 another source.
 
 Changes in release 1.1
@@ -28,11 +28,11 @@ For the top level:
 * ``INFO`` bits 23:16 read ``REVISION``, 0x11 in this release and 0x00 in
   release 1.0. Software can tell the releases apart by it.
 * The block carries spare cells (see `Spare cells`_).
-* The scan chains gained 36 flops, so their lengths changed (see `Scan`_).
+* The scan chains gained the six new registers, so their lengths changed; the
+  30 spare flops stand outside the chains (see `Scan`_).
 * Timing at the ports: the port budgets are unchanged. The clock arrivals
   that the hand-off SDCs add to the port delays come from the release 1.1
-  layout and are 4 to 6 ps later for ``clk`` than in release 1.0 (see `Port
-  timing`_).
+  layout and are within 1.1 ps of release 1.0's (see `Port timing`_).
 
 Hand-off views
 --------------
@@ -334,7 +334,7 @@ Both trees are built inside the block. The figures below are measured on the
 routed block of release 1.1 in ``func`` mode, from the clock pin to the clock
 pins of the registers and macros. The specification limits insertion to 350 ps
 and skew to 80 ps at the slow corner. The figures come from the layout of run
-10: mean insertion from the sign-off command, latest insertion and skew from
+11: mean insertion from the sign-off command, latest insertion and skew from
 the project's clock-tree check, which make runs at all three corners.
 
 .. list-table::
@@ -347,40 +347,41 @@ the project's clock-tree check, which make runs at all three corners.
      - Skew (ps)
    * - ``clk``
      - slow (SS, 0.63 V, 100 C)
-     - 280.0
-     - 343.2
-     - 76.9
+     - 275.7
+     - 327.0
+     - 60.6
    * - ``clk``
      - typical (TT)
-     - 215.1
-     - 259.3
-     - 54.5
+     - 212.4
+     - 258.9
+     - 54.1
    * - ``clk``
      - fast (FF)
-     - 179.0
+     - 177.6
      - 223.2
      - 54.8
    * - ``reg_clk``
      - slow (SS, 0.63 V, 100 C)
-     - 143.6
-     - 174.7
-     - 51.7
+     - 143.5
+     - 174.0
+     - 51.0
    * - ``reg_clk``
      - typical (TT)
-     - 114.5
-     - 141.7
-     - 44.1
+     - 114.4
+     - 141.0
+     - 43.4
    * - ``reg_clk``
      - fast (FF)
      - 98.9
-     - 124.0
-     - 40.5
+     - 123.4
+     - 39.8
 
-The patch of release 1.1 hung its new and spare flops on existing leaf nets.
-That raised the latest ``clk`` arrival at SS from 326.8 to 343.2 ps and the
-skew from 60.1 to 76.9 ps, and 13 clock pins have more than the specification's
-60 ps of slew at TT (81.5 ps at ``u_publisher.p5_lost``). The README lists this
-as open.
+The patch of release 1.1 hangs each new and spare flop on the leaf net of its
+nearest neighbour on the same clock gate, and gives the five new flops that
+stand more than 15 um from that leaf's driver a leaf buffer of their own
+beside the driver. Against release 1.0 (326.8 ps latest arrival and 60.1 ps
+skew at SS) the tree is nearly unchanged. The worst clock-pin slew at TT is
+59.4 ps, on the record FIFO's leaves, against the specification's 60 ps.
 
 The port budgets count from the clock as the block's registers see it. The
 top should therefore deliver ``clk`` to the flops of the parser and the trigger
@@ -487,8 +488,8 @@ reference pins in its header:
 ==============  ===============  ===============
 Clock           Late (ps)        Early (ps)
 ==============  ===============  ===============
-``clk``         303.9              256.1
-``reg_clk``     151.4              130.1
+``clk``         300.6              250.7
+``reg_clk``     151.9              130.5
 ==============  ===============  ===============
 
 These values hold at the slow corner only. At the fast corner the block's clock
@@ -527,21 +528,20 @@ transfer is tabulated in the Asana-BOOK interface, section Resets.
 Scan
 ----
 
-All flops are on chains, and no chain mixes clock domains:
+Every register is on a chain, and no chain mixes clock domains. The 30 spare
+flops (see `Spare cells`_) stand outside the chains:
 
 =============  ===========  ======  ===============
 Chains         Clock        Flops   At ``scan_out``
 =============  ===========  ======  ===============
-0, 1, 6, 7     ``clk``      579     inverted
-2              ``clk``      578     as shifted in
-3              ``clk``      575     inverted
-4              ``clk``      576     as shifted in
-5              ``clk``      577     inverted
+0, 1, 3, 6     ``clk``      574     as shifted in
+2, 4, 5        ``clk``      573     inverted
+7              ``clk``      577     inverted
 8              ``reg_clk``  88      as shifted in
 =============  ===========  ======  ===============
 
-The chains differ by up to four flops, because the 36 flops of release 1.1
-joined the chains that pass nearest to them. The chains invert between flops, because the kit's scan flop has only an
+The chains differ by up to four flops, because the six registers of release
+1.1 joined the chains that pass nearest to them. The chains invert between flops, because the kit's scan flop has only an
 inverted output, so a chain of odd length delivers its data inverted. Both
 clocks shift at up to 100 MHz. ``scan_en`` must be held at 0 in ``func`` and at
 1 in ``shift``. With it high all clock gates are open and the macros are neither
@@ -586,14 +586,22 @@ NOR2x1, 30 AOI21x1, 30 OAI21x1, 23 AOI22x1, 12 OAI22x1, 37 AO22x1, 33 XOR2x1, 3
 MAJx2, 36 TIEHIx1 and 32 TIELOx1, all LVT. That is about 1% of the placed
 cells.
 
-Every input of a spare gate, and the D input of a spare flop, is tied to its
-group's TIELO, and the outputs are open, so the gates never switch. The gates
-are marked dont_touch in the database, so no repair removes them. The flops
-are not, because a dont_touch flop stops the clock tree builder. Each spare
-flop is already clocked, from the leaf net of its nearest register, which sits
-behind a clock gate, and it is on a scan chain. A metal-only change uses a
-group by cutting the tie from the inputs that it needs and wiring them and the
-output in the metal layers, with the base layers of the block unchanged. A
+Every input of a spare gate, and the D, SI and SE inputs of a spare flop, are
+tied to the group's TIELO, and the outputs are open, so the gates never switch
+and the flop holds 0. The gates are marked dont_touch in the database, so no
+repair removes them. The flops are not, because a dont_touch flop stops the
+clock tree builder. Each spare flop is already clocked, from the leaf net of
+its nearest register, which sits behind a clock gate. The spare flops stand
+outside the scan chains: on a chain, with the output driving the next scan
+input, the sign-off command's equivalence check left the next state of 20 of
+the 30 spare flops undecided (run 10), and outside them it decides all of them
+(runs 11 and 12). The chain description ``build/eco/scan_chains.txt`` lists them as
+``spare`` lines, and the project's scan check requires that each has its
+output open. A metal-only change uses a group by cutting the tie from the
+inputs that it needs and wiring them and the output in the metal layers, with
+the base layers of the block unchanged. A change that takes a spare flop into
+use also links it into the nearest chain of its clock, between two registers,
+as the patch of release 1.1 does for its own registers. A
 ``REVISION`` bit is changed by moving its net from its own tie cell to the tie
 of the other value that stands beside it. Such a change keeps the frozen
 placement and base layers, and it needs a new extraction and sign-off run of
@@ -647,7 +655,7 @@ chip's budget assumes for an engine between feed bursts.
 =====================  ======================  ======================
 Condition              Standard cells (mW)     Total (mW)
 =====================  ======================  ======================
-Sustained workload     11.09                      92.3
+Sustained workload     11.11                      92.3
 Idle                   0.65                       not measured
 =====================  ======================  ======================
 
@@ -666,7 +674,7 @@ only one macro of a bank is enabled at a time).
 ======  =========================  ==========================
 Rail    Block drop (mV)            Share of the 3% budget
 ======  =========================  ==========================
-VDD     9.44 (worst rail)          1.35% of 0.7 V
+VDD     9.77 (worst rail)          1.40% of 0.7 V
 VSS     see VDD                    see VDD
 ======  =========================  ==========================
 

@@ -409,11 +409,9 @@ high while shifting. In this build the chains are:
 =============  ===========  ======  ===============
 Chains         Clock        Flops   At ``scan_out``
 =============  ===========  ======  ===============
-0, 1, 6, 7     ``clk``      579     inverted
-2              ``clk``      578     as shifted in
-3              ``clk``      575     inverted
-4              ``clk``      576     as shifted in
-5              ``clk``      577     inverted
+0, 1, 3, 6     ``clk``      574     as shifted in
+2, 4, 5        ``clk``      573     inverted
+7              ``clk``      577     inverted
 8              ``reg_clk``  88      as shifted in
 =============  ===========  ======  ===============
 

@@ -22,6 +22,7 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 09      7387fc3   1.1 patch route  -8.9      -105.5      -6.5      0           0       n/a
 09      7387fc3   1.1 patch route  \+12.9    0           -0.7      0           0       n/a
 10      68158cc   1.1 sign-off     \+13.7    0           \+1.9     0           0       35,136
+11      128b96c   1.1 sign-off     \+13.6    0           \+4.1     0           0       35,132
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -36,10 +37,14 @@ its sign-off (run record 07). Records: 01 (synthesis and window depth), 02
 (placement), 03 (first full pass), 04 (RTL freeze), 05 (closure of the clock
 tree, repair and the ECO), 06 (sign-off after the ECO), 07 (dummy-load
 leaves, threshold swaps and trimming the tree), 08 (release run of 1.0), 09
-(release 1.1 patch, first routes), 10 (release run of 1.1).
+(release 1.1 patch, first routes), 10 (release run of 1.1 that failed), 11
+(leaf buffers and spare flops outside the chains).
 
 Run 09 figures come from OpenROAD's extraction of the patched routed layout
 before any repair (hold at FF). Both of its rows were built from commit 7387fc3
 with working changes, which commit cde71cd holds in their final form. Run 10 figures come from the sign-off
 command (SIGNOFF FAIL on two open items, run record 10); its area is the
-finishing stage's design area.
+finishing stage's design area. Run 11 figures come from the sign-off command
+(SIGNOFF PASS, run record 11, leaf buffers and spare flops outside the
+chains), on release 1.0's build as in run 10; its area is the finishing
+stage's design area.

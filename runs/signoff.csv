@@ -6,16 +6,16 @@ asana_book,bench_load_end_ns,15545.5
 asana_book,bench_load_start_ns,8095.98
 asana_book,bench_recenter_stall_cycles,0
 asana_book,bench_update_interval_cycles,2
-asana_book,cell_area_um2,6126.69
+asana_book,cell_area_um2,6123.21
 asana_book,core_area_um2,65047.1
 asana_book,die_area_um2,67887.6
 asana_book,excepted_endpoints,714
 asana_book,exceptions,14
-asana_book,hold_slack_ns,0.001925
+asana_book,hold_slack_ns,0.00411
 asana_book,max_delays_ns,1.2412
 asana_book,period_ns,1.2412
-asana_book,power_mw,92.2715
-asana_book,setup_slack_ns,0.013726
+asana_book,power_mw,92.2835
+asana_book,setup_slack_ns,0.013599
 asana_book,synth_cells,44925
-asana_book,timed_endpoints,28810
-asana_book,wire_length_um,667132
+asana_book,timed_endpoints,28750
+asana_book,wire_length_um,666698
