@@ -408,7 +408,10 @@ Every flop is a scan flop. The flow swaps the flops to the kit's scan flop after
 global placement and stitches eight chains on ``clk`` and one on ``reg_clk``. No chain
 mixes clock domains, so no lockup latch is needed, and no chain ends on the first
 stage of a synchronizer. In ``shift`` the clock gates are held open through their
-test enable and the macros are neither read nor written.
+test enable and the macros are neither read nor written. The spare flops that
+release 1.1 adds for metal-only changes are scan flops outside the chains, with
+D, SI and SE tied low and the output open; they carry no function until a
+change takes one into use and links it into a chain.
 
 Clock gates are instances of the ``clock_gate`` wrapper around the kit's
 ``ICGx1_ASAP7_75t_L``, with ``scan_en`` on the test enable. Gating has two levels:
@@ -554,7 +557,7 @@ figures stand in the README's target table and in the run records.
      - ``func`` and ``shift``
      - sign-off timing, one SDC for each mode
    * - Full scan and clock gating
-     - all flops on chains, gates throughout
+     - every register on a chain (the unused spare flops aside), gates throughout
      - project floorplan and scan check and project clock-gate ratio check
    * - Uncertainty
      - setup 37 ps, hold 8 ps
