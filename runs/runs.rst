@@ -23,6 +23,7 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 09      7387fc3   1.1 patch route  \+12.9    0           -0.7      0           0       n/a
 10      68158cc   1.1 sign-off     \+13.7    0           \+1.9     0           0       35,136
 11      128b96c   1.1 sign-off     \+13.6    0           \+4.1     0           0       35,132
+12      f431d7c   1.1 release      \+13.6    0           \+4.1     0           0       35,132
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -38,7 +39,7 @@ its sign-off (run record 07). Records: 01 (synthesis and window depth), 02
 tree, repair and the ECO), 06 (sign-off after the ECO), 07 (dummy-load
 leaves, threshold swaps and trimming the tree), 08 (release run of 1.0), 09
 (release 1.1 patch, first routes), 10 (release run of 1.1 that failed), 11
-(leaf buffers and spare flops outside the chains).
+(leaf buffers and spare flops outside the chains), 12 (release run of 1.1).
 
 Run 09 figures come from OpenROAD's extraction of the patched routed layout
 before any repair (hold at FF). Both of its rows were built from commit 7387fc3
@@ -47,4 +48,6 @@ command (SIGNOFF FAIL on two open items, run record 10); its area is the
 finishing stage's design area. Run 11 figures come from the sign-off command
 (SIGNOFF PASS, run record 11, leaf buffers and spare flops outside the
 chains), on release 1.0's build as in run 10; its area is the finishing
-stage's design area.
+stage's design area. Run 12 is the release run of release 1.1, from a clean
+checkout with ``build/`` empty (SIGNOFF PASS, and with ``--release``; run
+record 12); its figures equal run 11's.

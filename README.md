@@ -16,60 +16,62 @@ made as an ECO on the routed database of release 1.0, the way a change is
 made once the chip has placed the block, and it adds spare cells for later
 metal-only changes.
 
-Release 1.1 is **not signed off**. Its release run (runs/10, `make signoff`
-at commit 68158cc) ended in `SIGNOFF FAIL asana_book: 27 passed; failed:
-equiv, clocks`. Two items stay open and stand in `signoff/pending`, and
-`signoff run --only equiv,clocks` with that list reports both as open:
-
-- `clocks`, clock-pin slew at TT: 81.5 ps against 60 ps at
-  `u_publisher.p5_lost`, 13 of 4,710 clock pins over. The patch clocks each new
-  and spare flop from the leaf net of its nearest neighbour on the same clock
-  gate, and some leaf nets gained a long branch.
-- `equiv`, registers: the next states of 20 of the 30 spare flops are left
-  undecided. The synthesized netlist has no such flops.
-
-Every other check of the sign-off command passed, `frozen` among them. `signoff
-run --release` was not run, since nothing may be open there. Release 1.0
-(commit 0906db1, runs/08) stays the signed-off release.
+Release 1.1 is signed off. Its release run (runs/12) is `make signoff
+CORES=8` from a clean checkout of commit f431d7c with `build/` empty, which
+rebuilt release 1.0's database bit for bit and then release 1.1 on it: `SIGNOFF
+PASS asana_book: 29 passed`, and `signoff run --release` on the same build
+passed too. The frozen check against release 1.0 counts cells_added 748,
+cells_removed 184, cells_resized 2, cells_moved 0 and nets_rerouted 1,207.
+Release 1.0 (commit 0906db1, runs/08) stays signed off as it was.
 
 ## Targets and results
 
-Figures are from runs/10 (make signoff at commit 68158cc), from the sign-off
-command unless the run column names a project check. Those that rest on the
-SRAMs' typical-only views are estimates.
+Figures are from runs/12 (the release run, make signoff from a clean checkout
+of commit f431d7c), from the sign-off command unless the run column names a
+project check. Those that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup +13.7 ps | runs/10 |
-| Hold, every corner and mode | 0 ps | +1.9 ps at FF | runs/10 |
-| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/10 |
-| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/10 |
+| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup +13.6 ps | runs/12 |
+| Hold, every corner and mode | 0 ps | +4.1 ps at FF | runs/12 |
+| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/12 |
+| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/12 |
 | Ingress stall of one re-center | at most 8 cycles | 6 cycles | bench, worst run |
-| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on both releases' netlists and the databases | runs/10 |
-| Placed cells | about 50,000 | 49,692 | runs/10 |
-| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2), unchanged | runs/10 |
-| Clock skew at registers | 80 ps | 69.6 ps | runs/10 |
-| Clock insertion delay | 350 ps | 280.0 ps mean at SS | runs/10 |
-| Clock-pin slew at TT | 60 ps | **81.5 ps, open** | runs/10 |
-| Signal slew and capacitance | Liberty and SDC | met | runs/10 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | runs/10 |
-| Equivalence with the 1.1 synthesis | proved | **20 spare flops undecided, open**; outputs, clocks, resets and macro inputs proved | runs/10 |
-| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | pass: cells_added 804, cells_removed 184, cells_resized 11, cells_moved 0, nets_rerouted 1,393 | runs/10 |
-| SLVT share | at most 25% of cells | 8.1% (4,001 of 49,692) | runs/10 |
-| Static IR drop per rail | 3% | 1.35% (9.44 mV, estimate) | runs/10 |
-| Power at the workload | | 92.3 mW, 80.3 mW of it in macros (estimate) | runs/10 |
-| Flops behind clock gates | at least 90% | 96.9% of 4,710 | own check, runs/10 |
-| Idle standard-cell power | at most 15% of full load | 5.9% (0.65 of 11.09 mW) | own check, runs/10 |
-| Spare cells | about 1% of placed cells | 482 in 30 groups (0.97%) | patch report, runs/10 |
+| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on both releases' netlists and the databases | runs/12 |
+| Placed cells | about 50,000 | 49,636 | runs/12 |
+| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2), unchanged | runs/12 |
+| Clock skew at registers | 80 ps | 55.5 ps | runs/12 |
+| Clock insertion delay | 350 ps | 275.7 ps mean at SS | runs/12 |
+| Clock-pin slew at TT | 60 ps | 59.4 ps | runs/12 |
+| Signal slew and capacitance | Liberty and SDC | met | runs/12 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | runs/12 |
+| Equivalence with the 1.1 synthesis | proved | proved: ports, outputs, registers, clocks, resets, macro inputs | runs/12 |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | pass: cells_added 748, cells_removed 184, cells_resized 2, cells_moved 0, nets_rerouted 1,207 | runs/12 |
+| SLVT share | at most 25% of cells | 8.1% (4,019 of 49,636) | runs/12 |
+| Static IR drop per rail | 3% | 1.40% (9.77 mV, estimate) | runs/12 |
+| Power at the workload | | 92.3 mW, 80.3 mW of it in macros (estimate) | runs/12 |
+| Flops behind clock gates | at least 90% | 96.9% of 4,710 | own check, runs/12 |
+| Idle standard-cell power | at most 15% of full load | 5.9% (0.65 of 11.11 mW) | own check, runs/12 |
+| Spare cells | about 1% of placed cells | 482 in 30 groups (0.97%) | patch report, runs/12 |
 
-Project checks of runs/10: the clock-tree check passed at SS, TT and FF in
-both modes (clk latest 343.2 ps and skew 76.9 ps at SS), the scan shift
-simulation passed through all nine chains (4,710 of 4,710 flops, 0
-mismatches), the four-state simulation passed (0 unknowns), the idle-power,
-clock-gating and SLVT-share checks passed, and the floorplan and
-withdrawn-shape checks passed. Run record 10 gives the rest.
+Project checks of runs/12: the clock-tree check passed at SS, TT and FF in
+both modes (clk latest 327.0 ps and skew 60.6 ps at SS), the scan shift
+simulation passed through all nine chains (4,680 registers, 0 mismatches; the
+30 spare flops stand outside the chains), the four-state simulation passed (0
+unknowns), the idle-power, clock-gating and SLVT-share checks passed, and the
+floorplan and withdrawn-shape checks passed. Run record 12 gives the rest.
+The worst clock-pin slew is 0.6 ps inside its limit, on the record FIFO's
+leaves, which read about as much in release 1.0.
 
-![Routed layout of release 1.1 (runs/10): macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
+Closed in release 1.1: the clock-pin slew at TT and the spare flops' next
+states in the equivalence check, both open after runs/10 (run record 11 gives
+the causes and fixes). `signoff/pending` is empty. Known limits, none of them
+a failing check: the clock-pin slew margin is 0.6 ps; the spare flops are not
+on the scan chains, so scan does not test them until a change links one in;
+the frozen check counts 748 added cells where the patch report counts 786,
+and the difference was not looked into.
+
+![Routed layout of release 1.1 (runs/12): macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
 
 ## Releases
 
@@ -89,8 +91,10 @@ Release 1.1 is the landing commit of this README. Its product change
 4. The patch (`eco/patch.tcl`, `eco/cones.tcl`, `eco/spares.tcl`,
    `eco/chains.tcl`): the changed cones copied from the 1.1 synthesis with
    every release 1.0 cell locked, the dead gates swept, the spare cells, the
-   new flops on their neighbours' clock gates and on the scan chains, and an
-   incremental global route and a detailed route. Its report,
+   new flops on their neighbours' clock gates (with a leaf buffer of their own
+   where they stand more than 15 um from the leaf's driver) and on the scan
+   chains, and an incremental global route and a detailed route. The spare
+   flops stay outside the chains. Its report,
    `build/eco/patch_report.txt`, lists what it added, removed and rerouted.
 5. Repair on extracted parasitics (`eco/repair.tcl`), the spare gates' supply
    pins (`eco/supply.tcl`), fill, GDS and views.
@@ -99,14 +103,15 @@ Release 1.1 is the landing commit of this README. Its product change
 (`signoff/asana_book_frozen.toml`, written by `eco/frozen_list.py` from the
 patch report and the repair list) starts from release 1.0's final database,
 keeps ports, pins, pin order, outline, placement and clock tree, and lists the
-184 removed cells, the 36 added flops and the 11 clock cells whose threshold
-the repair swapped.
+184 removed cells and what the patch adds to the clock tree: 36 flops (six
+registers and 30 spare flops) and five leaf buffers. The repair swapped no
+clock cell in this release.
 
 To rebuild, make `build/` a link to an empty folder with about 35 GB free and
 run `make signoff CORES=8`: about 2 hours for release 1.0, then about 75
 minutes for the 1.1 stages (the patch's detailed route takes 33 minutes and
-27 GB), and the sign-off run and checks. Run 10 reused release 1.0's build,
-which make found up to date by content.
+27 GB), and the sign-off run and checks. The release run (runs/12) took this
+way from an empty `build/`.
 
 ### Release 1.0
 
