@@ -108,10 +108,11 @@ registers and 30 spare flops) and five leaf buffers. The repair swapped no
 clock cell in this release.
 
 To rebuild, make `build/` a link to an empty folder with about 35 GB free and
-run `make signoff CORES=8`: about 2 hours for release 1.0, then about 75
-minutes for the 1.1 stages (the patch's detailed route takes 33 minutes and
-27 GB), and the sign-off run and checks. The release run (runs/12) took this
-way from an empty `build/`.
+run `make signoff CORES=8`. In the release run (runs/12), which took this way
+from an empty `build/`, release 1.0 took about 100 minutes (51 of them in
+detailed routing, 27 GB), the 1.1 stages 33 minutes (27 in the patch's
+detailed route), the sign-off command 14 minutes and the project checks and
+views about 30.
 
 ### Release 1.0
 
