@@ -381,7 +381,8 @@ nearest neighbour on the same clock gate, and gives the five new flops that
 stand more than 15 um from that leaf's driver a leaf buffer of their own
 beside the driver. Against release 1.0 (326.8 ps latest arrival and 60.1 ps
 skew at SS) the tree is nearly unchanged. The worst clock-pin slew at TT is
-59.4 ps, on the record FIFO's leaves, against the specification's 60 ps.
+59.4 ps, at ``u_publisher.p5_lost``, which its leaf buffer drives over 65 um,
+against the specification's 60 ps; no other clock pin reads over 55 ps.
 
 The port budgets count from the clock as the block's registers see it. The
 top should therefore deliver ``clk`` to the flops of the parser and the trigger

@@ -159,9 +159,12 @@ wire length                     666,698 um                                     s
 latency, throughput, stall      6 cycles, one update every 2 clocks, 6 cycles  bench
 ==============================  =============================================  =================
 
-The worst clock-pin slew, 59.4 ps, is 0.6 ps inside the limit; it lies on the
-record FIFO entries' leaves, which read 57 to 59 ps in release 1.0's layout
-too. The frozen check counts 748 added cells where the patch report counts
+The worst clock-pin slew, 59.4 ps, is 0.6 ps inside the limit. A timing
+session at TT on the final database and its SPEF, which read the slew of every
+clock pin, puts it at ``u_publisher.p5_lost`` itself, at the end of the 65 um
+wire from its own leaf buffer (a ``BUFx2``); no other clock pin reads over
+55 ps, and in release 1.0's layout none did. A stronger leaf buffer for a flop
+that far away would widen the margin; that was not tried. The frozen check counts 748 added cells where the patch report counts
 786; as in run 10 (804 against 841), the difference was not looked into. The
 two resized cells are the port hold cells above.
 

@@ -60,8 +60,9 @@ simulation passed through all nine chains (4,680 registers, 0 mismatches; the
 30 spare flops stand outside the chains), the four-state simulation passed (0
 unknowns), the idle-power, clock-gating and SLVT-share checks passed, and the
 floorplan and withdrawn-shape checks passed. Run record 12 gives the rest.
-The worst clock-pin slew is 0.6 ps inside its limit, on the record FIFO's
-leaves, which read about as much in release 1.0.
+The worst clock-pin slew is 0.6 ps inside its limit, at `u_publisher.p5_lost`
+at the end of the 65 um wire from its own leaf buffer; no other clock pin
+reads over 55 ps (run record 11).
 
 Closed in release 1.1: the clock-pin slew at TT and the spare flops' next
 states in the equivalence check, both open after runs/10 (run record 11 gives
