@@ -11,11 +11,14 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := $(CURDIR)/build/platform/asap7
 STAMPS := build/stamps
 # Release 1.1 is built as an ECO on release 1.0's database (eco/eco.mk), and
-# its database is the one that the views, checks and sign-off read.
+# release 1.2 as a metal-only change on release 1.1's (eco/release_1_2.mk).
+# Release 1.2's database is the one that the views, checks and sign-off read.
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
-FINAL := $(ECO)
-FINAL_STAMP := $(STAMPS)/eco_finish.sha
+ECO12 := build/eco12
+RELEASE_SOURCE := $(ECO12)/source
+FINAL := $(ECO12)
+FINAL_STAMP := $(STAMPS)/eco12_finish.sha
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CORES := 4
 
@@ -69,6 +72,7 @@ synth: build/synth/$(DESIGN).v
 # Layout stages
 -include flow/stages.mk
 -include eco/eco.mk
+-include eco/release_1_2.mk
 
 # Withdrawn memory shape
 WITHDRAWN_CHECKED += build/synth/$(DESIGN).v build/synth/$(DESIGN).odb
@@ -90,7 +94,7 @@ check-withdrawn-selftest: build/platform/asap7.manifest
 
 # Sign-off
 .PHONY: bench early signoff
-bench: eco-source
+bench: eco12-source
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only design,bench --out build/signoff/bench
 
 EARLY_DATABASE ?= build/synth/$(DESIGN).v
@@ -119,12 +123,12 @@ model:
 # Landing checks
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 12
-CI_TARGETS += eco-source check-withdrawn-selftest check-withdrawn early
+CI_TARGETS += eco12-source check-withdrawn-selftest check-withdrawn early
 
 .PHONY: ci ci-signoff ci-targets
 ci: $(CI_TARGETS) ci-signoff
 
-ci-signoff: eco-source
+ci-signoff: eco12-source
 	rm -rf build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/ci
 

@@ -1,26 +1,26 @@
 {
   "top": "asana_book",
   "files": [
-    "build/eco/source/rtl/asana_book_pkg.sv",
-    "build/eco/source/rtl/clock_gate.sv",
-    "build/eco/source/rtl/tie_cell.sv",
-    "build/eco/source/rtl/bit_sync.sv",
-    "build/eco/source/rtl/reset_sync.sv",
-    "build/eco/source/rtl/sram_64x256.sv",
-    "build/eco/source/rtl/sram_256x64.sv",
-    "build/eco/source/rtl/sram_128x64.sv",
-    "build/eco/source/rtl/record_fifo.sv",
-    "build/eco/source/rtl/reg_port.sv",
-    "build/eco/source/rtl/reg_core.sv",
-    "build/eco/source/rtl/level_rank.sv",
-    "build/eco/source/rtl/ingress_control.sv",
-    "build/eco/source/rtl/series_state.sv",
-    "build/eco/source/rtl/bank_slice.sv",
-    "build/eco/source/rtl/pool.sv",
-    "build/eco/source/rtl/modify_stage.sv",
-    "build/eco/source/rtl/recenter_sequencer.sv",
-    "build/eco/source/rtl/publisher.sv",
-    "build/eco/source/rtl/asana_book.sv"
+    "build/eco12/source/rtl/asana_book_pkg.sv",
+    "build/eco12/source/rtl/clock_gate.sv",
+    "build/eco12/source/rtl/tie_cell.sv",
+    "build/eco12/source/rtl/bit_sync.sv",
+    "build/eco12/source/rtl/reset_sync.sv",
+    "build/eco12/source/rtl/sram_64x256.sv",
+    "build/eco12/source/rtl/sram_256x64.sv",
+    "build/eco12/source/rtl/sram_128x64.sv",
+    "build/eco12/source/rtl/record_fifo.sv",
+    "build/eco12/source/rtl/reg_port.sv",
+    "build/eco12/source/rtl/reg_core.sv",
+    "build/eco12/source/rtl/level_rank.sv",
+    "build/eco12/source/rtl/ingress_control.sv",
+    "build/eco12/source/rtl/series_state.sv",
+    "build/eco12/source/rtl/bank_slice.sv",
+    "build/eco12/source/rtl/pool.sv",
+    "build/eco12/source/rtl/modify_stage.sv",
+    "build/eco12/source/rtl/recenter_sequencer.sv",
+    "build/eco12/source/rtl/publisher.sv",
+    "build/eco12/source/rtl/asana_book.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,8 +50,8 @@
   "bench": {
     "top": "asana_book_tb",
     "files": [
-      "build/eco/source/tb/book_model.sv",
-      "build/eco/source/tb/asana_book_tb.sv"
+      "build/eco12/source/tb/book_model.sv",
+      "build/eco12/source/tb/asana_book_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -73,7 +73,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/source/tb/book_model.sv",
+  "model": "build/eco12/source/tb/book_model.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",

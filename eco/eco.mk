@@ -129,14 +129,11 @@ eco-patch: $(ECO)/5_2_route.odb
 eco-repair: $(ECO)/5_3_eco.odb
 eco-finish: $(ECO)/final.odb $(ECO)/final.gds
 
-# Sign-off reads release 1.1's synthesis and sources
-SIGNOFF_INPUTS += $(ECO)/synth/$(DESIGN).v $(ECO_SOURCE)/rtl/files.f $(ECO)/patch_report.txt
 
-# Frozen table of the sign-off configuration, from the patch report
-signoff/asana_book_frozen.toml: $(ECO)/patch_report.txt $(ECO)/repair_list.txt eco/frozen_list.py
-	python3 eco/frozen_list.py $< --repair $(ECO)/repair_list.txt --out $@
-
-SIGNOFF_INPUTS += signoff/asana_book_frozen.toml
+# Frozen table of release 1.1's sign-off, from the patch report. Release
+# 1.2's sign-off starts from release 1.1 and has a table of its own.
+$(ECO)/frozen.toml: $(ECO)/patch_report.txt $(ECO)/repair_list.txt eco/frozen_list.py
+	python3 eco/frozen_list.py $< --release 1.1 --repair $(ECO)/repair_list.txt --out $@
 
 # Withdrawn memory shape in release 1.1's synthesis
 WITHDRAWN_CHECKED += $(ECO)/synth/$(DESIGN).v

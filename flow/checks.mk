@@ -140,18 +140,18 @@ FOUR_STATE_SIM = python3 scripts/four_state_sim.py --bench tb/four_state_tb.sv -
     --cells $(ICARUS_CELLS)
 
 .PHONY: check-four-state check-four-state-selftest
-check-four-state: $(ICARUS_CELLS) $(ECO_SOURCE)/rtl/files.f
+check-four-state: $(ICARUS_CELLS) $(RELEASE_SOURCE)/rtl/files.f
 	$(FOUR_STATE_SIM) --work $(FOUR_STATE_WORK)
 
 # The check must fail on a copy of the ingress control whose in-flight count
 # has no reset.
-check-four-state-selftest: $(ICARUS_CELLS) $(ECO_SOURCE)/rtl/files.f
+check-four-state-selftest: $(ICARUS_CELLS) $(RELEASE_SOURCE)/rtl/files.f
 	mkdir -p $(FOUR_STATE_WORK)/selftest
-	sed "s/in_flight <= 3'd0;/in_flight <= in_flight;/" $(ECO_SOURCE)/rtl/ingress_control.sv > $(FOUR_STATE_WORK)/selftest/ingress_control.sv
-	@if cmp -s $(ECO_SOURCE)/rtl/ingress_control.sv $(FOUR_STATE_WORK)/selftest/ingress_control.sv; then \
+	sed "s/in_flight <= 3'd0;/in_flight <= in_flight;/" $(RELEASE_SOURCE)/rtl/ingress_control.sv > $(FOUR_STATE_WORK)/selftest/ingress_control.sv
+	@if cmp -s $(RELEASE_SOURCE)/rtl/ingress_control.sv $(FOUR_STATE_WORK)/selftest/ingress_control.sv; then \
 	    echo "no reset of the in-flight count found to remove"; exit 1; fi
 	@if $(FOUR_STATE_SIM) --work $(FOUR_STATE_WORK)/selftest \
-	    --replace $(ECO_SOURCE)/rtl/ingress_control.sv=$(FOUR_STATE_WORK)/selftest/ingress_control.sv \
+	    --replace $(RELEASE_SOURCE)/rtl/ingress_control.sv=$(FOUR_STATE_WORK)/selftest/ingress_control.sv \
 	    > $(FOUR_STATE_WORK)/selftest/run.log 2>&1; then \
 	    cat $(FOUR_STATE_WORK)/selftest/run.log; echo "four_state_sim passed an unreset in-flight count"; exit 1; fi
 	@grep -q "^UNKNOWN upd_ready" $(FOUR_STATE_WORK)/selftest/run.log || \

@@ -4,11 +4,11 @@ include = ["signoff/asana_book.limits.toml", "signoff/asana_book_frozen.toml"]
 design = "design.json"
 patience = 2
 
-# Release 1.1: the patch of eco/ on release 1.0's routed database
+# Release 1.2: the metal-only change of eco/ on release 1.1's routed database
 [files]
-synth = "build/eco/synth/asana_book.v"
-odb = "build/eco/final.odb"
-gds = "build/eco/final.gds"
+synth = "build/eco12/synth/asana_book.v"
+odb = "build/eco12/final.odb"
+gds = "build/eco12/final.gds"
 
 # Modes
 [[mode]]
