@@ -16,6 +16,7 @@ STAMPS := build/stamps
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
 ECO12 := build/eco12
+ECO12_TABLE := eco/release_1_2_spares.txt
 RELEASE_SOURCE := $(ECO12)/source
 FINAL := $(ECO12)
 FINAL_STAMP := $(STAMPS)/eco12_finish.sha

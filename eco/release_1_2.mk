@@ -8,7 +8,6 @@
 ECO12_LOGS := $(ECO12)/logs
 ECO12_SOURCE := $(ECO12)/source
 ECO12_PATCH := eco/release_1_2.patch
-ECO12_TABLE := eco/release_1_2_spares.txt
 ECO12_LOGIC := eco/release_1_2_logic.txt
 
 # Patched copy of release 1.1's sources
