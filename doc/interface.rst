@@ -74,7 +74,8 @@ Bits       Field          Meaning
                           pool, 3 dropped malformed
 10         recentered     the update moved the window of its side
 11         lost           the update's handling removed a live level that the
-                          update did not ask to remove (release 1.1)
+                          update did not ask to remove (release 1.1), 0 while
+                          ``LOST_MASK`` is set (release 1.2)
 15:12      reserved       zero
 31:16      sequence       from the update
 87:32      level 0        best level of the side
@@ -172,7 +173,8 @@ ask to remove, and 0 in every other record:
   pool or malformed), and one whose re-center loses no level.
 
 So ``lost`` is set exactly when ``DROP_DISPLACED`` or ``DROP_EVICTED`` counts for
-that update, and each counts only in the record of the update that caused it.
+that update and ``LOST_MASK`` (below) is clear, and each counts only in the record
+of the update that caused it.
 
 Example, bid side of series 5 with headroom 8, ``W`` = 32:
 
@@ -186,6 +188,61 @@ add 1020, size 7 (beyond best)    anchor 997, {1020, 1000},     1020, 1000, 990
 delete 1020                       {1000}, pool {990}            1000, 990
 delete 1000 (window empties)      anchor 967, {990}, pool {}    990
 ================================  ============================  ===============
+
+Masking lost
+~~~~~~~~~~~~
+
+A trigger block designed before release 1.1 reads record bits 15:11 as
+reserved, so from release 1.2 software can turn ``lost`` off. While ``CONTROL``
+bit 2, ``LOST_MASK``, is 1, every record carries ``lost`` = 0. The levels, the
+result and ``recentered`` are unchanged, and ``DROP_DISPLACED`` and
+``DROP_EVICTED`` count as before. ``LOST_MASK`` is 0 after core reset.
+
+The block applies ``LOST_MASK`` when it forms a record, at one ``clk`` edge
+before the record enters the record FIFO, and a record once formed never
+changes, neither in the FIFO nor at the port. Counted from the accept edge of its
+update, a record is formed at the edge that ends the cycle below:
+
+============================================  =========
+Update                                        Formed at
+============================================  =========
+neither re-centers nor is replayed            cycle 4
+re-centers                                    cycle 9
+replayed behind a re-center                   cycle 10
+replayed behind a re-center and re-centers    cycle 15
+============================================  =========
+
+An update is replayed when the update before it re-centers and was accepted
+two cycles before it, or eight cycles before it if that update was itself
+replayed, because a replayed update passes the pipeline six cycles after its
+accept.
+
+A record is formed at least 4 and at most 15 cycles after its accept, and at
+least two cycles before it is offered at ``rec_valid``. A write to
+``CONTROL`` changes ``LOST_MASK`` at one ``clk`` edge after ``reg_req`` rises and
+before ``reg_ack`` rises, and a record formed at that edge still takes the old
+value. The outcome of a write that changes ``LOST_MASK`` is then as follows.
+
+* Every record formed before ``reg_req`` rose has the old value. This covers a
+  record offered before ``reg_req`` rose and the record of an update accepted 15
+  or more cycles before it, even if that record waits in the FIFO long after the
+  write.
+* Every record formed after ``reg_ack`` rose has the new value. This covers every
+  update accepted after ``reg_ack`` rose.
+* A record formed in between may have either value. Which one is free. Records
+  are formed in accept order, and once one of them shows the new value every
+  later record does too, until the next write to ``CONTROL``.
+* ``HOLD`` and ``LOST_MASK`` load at the same edge. When a write clears a
+  ``HOLD`` that was set, the updates that it releases, the first one included,
+  and every later update have the new value.
+
+For example, with ``LOST_MASK`` clear, an add that replaces the farthest level of
+a full pool is accepted at cycle 0 and its record is formed at cycle 4. A host
+that raised ``reg_req`` for a write of 4 to ``CONTROL`` before that edge and sees
+``reg_ack`` after it may find ``lost`` either set or clear in the record. If
+``rec_ready`` is low and the same add was accepted 15 or more cycles before
+``reg_req`` rose, the record waits in the FIFO with ``lost`` set and leaves with
+it set.
 
 Publisher
 ~~~~~~~~~
@@ -228,7 +285,8 @@ cycles.
 Addresses count 32-bit words. Reads of an unused address return 0, and writes to
 it or to a read-only register are acknowledged and have no effect. Bits that the
 table does not name read 0, except in the configuration words, which store all
-32 bits. Every write to ``CONTROL`` loads ``HOLD`` from bit 0. After a write,
+32 bits. Every write to ``CONTROL`` loads ``HOLD`` from bit 0 and ``LOST_MASK``
+from bit 2, both at the same ``clk`` edge. After a write,
 ``reg_rdata`` holds the value of the last read, and it is undefined until the
 first read after a register port reset.
 
@@ -242,11 +300,11 @@ first read after a register port reset.
    * - 0x0000
      - ``INFO``
      - RO
-     - 7:0 ``W``, 15:8 series count minus 1 (127), 23:16 ``REVISION`` (0x11 in release 1.1: major 1 in 23:20, minor 1 in 19:16; 0x00 in release 1.0), 31:24 zero
+     - 7:0 ``W``, 15:8 series count minus 1 (127), 23:16 ``REVISION`` (0x12 in release 1.2: major 1 in 23:20, minor 2 in 19:16; 0x11 in release 1.1, 0x00 in release 1.0), 31:24 zero
    * - 0x0001
      - ``CONTROL``
      - RW
-     - 0 ``HOLD`` (ingress held while 1), 1 ``CLEAR`` (write 1 to zero every counter, reads 0), cleared by core reset
+     - 0 ``HOLD`` (ingress held while 1), 1 ``CLEAR`` (write 1 to zero every counter, reads 0), 2 ``LOST_MASK`` (record bit 11 held at 0 while 1, release 1.2), all cleared by core reset
    * - 0x0010
      - ``ACCEPTED``
      - RO
@@ -334,6 +392,22 @@ A re-center that loses levels, with    ``lost`` is set in the re-centering
                                        like any other. The replayed update's
                                        record has its own ``lost``.
 A re-center that loses no level        ``recentered`` set, ``lost`` clear.
+Write that changes ``LOST_MASK``       ``lost`` of the record follows the old
+while an update that loses levels is   value if the record is formed before
+in flight, ``rec_ready`` high          ``reg_req`` rises, the new one if formed
+                                       after ``reg_ack`` rises, and either in
+                                       between. Which one is free. The counter
+                                       counts either way.
+The same with ``rec_ready`` low        The same rule at the record's formation.
+                                       The record then waits in the FIFO with
+                                       the ``lost`` it was formed with, and a
+                                       later write does not change it.
+Write to ``CONTROL`` that changes      Both change at the same ``clk`` edge. If
+``HOLD`` and ``LOST_MASK`` together    the write clears ``HOLD``, every update
+                                       that it releases sees the new
+                                       ``LOST_MASK``. If it sets ``HOLD``, the
+                                       records of updates already accepted
+                                       follow the rule above.
 =====================================  ==========================================
 
 Resets
@@ -353,11 +427,12 @@ Core reset alone (``rst_n``)
   falls within the set-up window of the first), ``upd_ready`` and
   ``rec_valid`` are low, so a transfer can complete at that edge but at none
   after it. One cycle later the pipeline, the record FIFO, the pool
-  maps and the counters are cleared, and updates in flight and records not yet
-  taken are lost. After ``rst_n`` rises the block clears the series state and
-  writes every configuration row to its reset value, one row a cycle for 256
-  cycles (the sweep), and only then raises ``upd_ready``. A register request that
-  is pending or arrives meanwhile waits and is served after the sweep. A request
+  maps, the counters, ``HOLD`` and ``LOST_MASK`` are cleared, and updates in
+  flight and records not yet taken are lost. After ``rst_n`` rises the block
+  clears the series state and writes every configuration row to its reset
+  value, one row a cycle for 256 cycles (the sweep), and only then raises
+  ``upd_ready``. A register request that is pending or arrives meanwhile waits
+  and is served after the sweep. A request
   that the core had not finished when the reset came is served again from the
   start, so a write is repeated and a read returns the value after the reset.
 
@@ -370,7 +445,8 @@ Register port reset alone (``reg_rst_n``)
   twice. An access that the
   core has begun is finished, so a write takes effect whole or not at all and
   never reaches another row. A new request is taken only after the core has
-  finished the old one. Updates and records are not affected.
+  finished the old one. Updates, records, ``HOLD`` and ``LOST_MASK`` are not
+  affected.
 
 Both resets
   Both effects apply.

@@ -273,8 +273,10 @@ Lost levels and revision
 ------------------------
 
 Release 1.1 adds the ``lost`` bit to the record (bit 11) and the ``REVISION``
-field to ``INFO`` (bits 23:16). Neither touches the modify stage, the forwarding
-loop or the ranking.
+field to ``INFO`` (bits 23:16). Release 1.2 adds ``LOST_MASK`` (``CONTROL`` bit
+2), which holds ``lost`` at 0 for trigger blocks that still read bits 15:11 as
+reserved. None of them touches the modify stage, the forwarding loop or the
+ranking.
 
 We take ``lost`` from the two counter events that already exist.
 ``count_drop_displaced`` is registered by the modify stage at the end of S3 and
@@ -296,11 +298,15 @@ beside its stage registers. ``p5_lost`` drives record bit 11.
      - ``count_drop_evicted`` not zero, at the end of P3
    * - ``u_publisher.p5_lost``
      - ``u_gather_gate``, with the ``fill`` registers
-     - ``p4_lost`` or ``count_drop_displaced``, at the end of P4
+     - ``p4_lost`` or ``count_drop_displaced``, and not ``lost_mask``, at the
+       end of P4
+   * - ``u_reg_core.lost_mask``
+     - ``u_access_gate``, with ``hold``
+     - write data bit 2 on a ``CONTROL`` write, 0 at core reset
 
-Neither has a reset, like the registers next to them. For an update accepted at
-the end of cycle 0 that does not re-center, P3 is cycle 3 (its S3), so
-``p4_lost`` loads 0 and the displaced event, registered at the end of cycle 3,
+Neither publisher flop has a reset, like the registers next to them. For an
+update accepted at the end of cycle 0 that does not re-center, P3 is cycle 3
+(its S3), so ``p4_lost`` loads 0 and the displaced event, registered at the end of cycle 3,
 reaches ``p5_lost`` at the end of cycle 4. The record is pushed in cycle 5 as
 before. For a re-centering update the record pass starts in cycle 8, the
 write-back cycle, which is exactly the cycle in which the evicted count is
@@ -311,15 +317,28 @@ constant bits 15:11, so bit 11 also adds four FIFO flops, one in the head
 register and one in each ring entry, on the gates that their entries already
 have.
 
-``REVISION`` reads 0x11. Each of its eight bits comes from its own kit tie cell
-(``tie_cell`` around ``TIEHIx1_ASAP7_75t_L`` or ``TIELOx1_ASAP7_75t_L``, instances
-``u_reg_core.revision_bit[b].u_tie``) rather than from a constant, so synthesis
-cannot fold the field into the read-data logic of ``core_rdata[23:16]`` and
-keeps one cell for each bit. The patch places a tie of the other value beside
-each of them, among the spare cells, so a later metal-only change can set any
-bit to either value by moving its net to the other cell. The flow must keep the
-eight cells, which means no tie-fanout repair and no merging with the netlist's
-other tie cells.
+``lost_mask`` loads at the edge at which a ``CONTROL`` write raises
+``core_ack``, the same edge as ``hold``. We apply it at ``p5_lost`` rather than at
+the record port, because a record that waits in the FIFO or at the port while
+``rec_ready`` is low must not change (the valid/ready rule of the record port).
+So the mask that counts for a record is the one in force during its P4, which
+the interface specification gives in cycles after the accept (section Masking
+lost), and a write that lands at the edge ending P4 is not yet seen. Because
+``hold`` loads at the same edge and ``upd_ready`` is registered from it, an
+update accepted after a write that clears ``HOLD`` always sees the new mask.
+``lost_mask`` is a core flop loaded from the held write data, which is already
+qualified by the synchronized request, so it adds no crossing.
+
+``REVISION`` reads 0x12 in release 1.2 (0x11 in release 1.1), so bits 0 and 1
+of the field change value. Each of its eight bits comes from its own kit tie
+cell (``tie_cell`` around ``TIEHIx1_ASAP7_75t_L`` or ``TIELOx1_ASAP7_75t_L``,
+instances ``u_reg_core.revision_bit[b].u_tie``) rather than from a constant, so
+synthesis cannot fold the field into the read-data logic of
+``core_rdata[23:16]`` and keeps one cell for each bit. The release 1.1 patch
+places a tie of the other value beside each of them, among the spare cells, so a
+later metal-only change can set any bit to either value by moving its net to the
+other cell. The flow must keep the eight cells, which means no tie-fanout repair
+and no merging with the netlist's other tie cells.
 
 Register port and crossings
 ---------------------------
@@ -743,7 +762,12 @@ The testbench (``tb/asana_book_tb.sv``) and its transaction-level reference mode
 (``tb/book_model.sv``) are written from the interface specification, not from
 the RTL. The bench checks every record bit against the model in accept order, the
 counters, the book invariants of the interface specification and the port rules
-around each reset. Its runs:
+around each reset. For ``lost`` it keeps the request and acknowledge times of
+every ``CONTROL`` write and allows both values of ``LOST_MASK`` only for a record
+that can have been formed between them, by the rules of the interface
+specification (section Masking lost). It prints how many records of updates that
+lost a level had one value allowed and how many had both, and each of the last
+shows which one it took. Its runs:
 
 ===============  ==============================================================
 Run              Covers
@@ -752,22 +776,36 @@ workload         sustained updates at one every two clocks on many series,
                  then an idle stretch (activity for power)
 recenter         re-center storms, first adds of both sides from reset, a side
                  cleared and refilled, prices near 0 and near 2\ :sup:`24` - 1,
-                 several headroom values, a record right after a large re-center
+                 several headroom values, a record right after a large re-center,
+                 re-centers that lose levels with ``LOST_MASK`` set and cleared,
+                 one storm with ``LOST_MASK`` set, and ``LOST_MASK`` writes that
+                 meet the formation of a lossy re-center and of the update
+                 replayed behind it, 28 trials each with ``rec_ready`` high and
+                 low
 pool             full pool, nearer add displacing the farthest, farther add
-                 dropped, window emptied with a full pool, recall
+                 dropped, window emptied with a full pool, recall, displacements
+                 with ``LOST_MASK`` set and cleared
 unmatched        unmatched modify and delete, size underflow, saturation,
                  malformed updates
 forward          every back-to-back pair on one series and side, two cycles apart
 backpressure     ``rec_ready`` low until ingress stops, idle, drain, random
-                 ``rec_ready``
+                 ``rec_ready``, a record with ``lost`` set that waits through a
+                 ``LOST_MASK`` write, and ``LOST_MASK`` writes that meet the
+                 formation of a lossy record, 56 trials each with ``rec_ready``
+                 high and low
 registers        all registers both ways during traffic, ``HOLD``, ``CLEAR``,
-                 alternating configuration word writes on one series
+                 ``CONTROL`` read back after every change between the four values
+                 of ``HOLD`` and ``LOST_MASK``, writes that change both while
+                 updates wait, alternating configuration word writes on one
+                 series
 reset_core       core reset alone at 80 ns in mid-traffic, transfers in the first
-                 cycle after it, reset at each offset of a register transfer
-reset_reg        register port reset alone at each phase of reads and writes
+                 cycle after it, reset at each offset of a register transfer,
+                 ``HOLD`` and ``LOST_MASK`` cleared by the reset
+reset_reg        register port reset alone at each phase of reads and writes,
+                 ``HOLD`` and ``LOST_MASK`` kept through it
 reset_both       both resets together and overlapping, from random states
 random           seeded random mix on few series, with random ``rec_ready`` and
-                 register traffic
+                 register traffic that includes ``LOST_MASK`` writes
 ===============  ==============================================================
 
 ==============================  ===============================================  =======
@@ -782,7 +820,10 @@ Figure                          Definition                                      
 
 The latency of an update replayed behind a re-center is not part of
 ``latency_cycles`` and has no limit. The workload also prints the start and end
-of its load and idle windows, which the power checks read.
+of its load and idle windows, which the power checks read. ``LOST_MASK`` must not
+change any of the three figures. The recenter, pool, backpressure and random
+runs take part of their latency, interval and stall samples with ``LOST_MASK``
+set, and every run prints how many.
 
 The Murphi models of the pipeline ordering are run by ``make model``, outside CI.
 
