@@ -17,8 +17,7 @@
 # _30825_ the two terms that select the CONTROL word for read data (the
 # same ones that read HOLD into core_rdata[0]), _01616_ the old next value
 # of core_rdata[2], eco_net_16 and eco_net_18 the inverted displaced and
-# p4_lost flags, eco_clock_net_701 the gather clock leaf of p5_lost, and
-# eco_net_714 the scan input of p5_lost.
+# p4_lost flags, and eco_net_14 the data input of p5_lost.
 
 # LOST_MASK register, on HOLD's access clock leaf
 cell lost_mask_register SDFHx1 {u_reg_core.hold$_SDFFE_PN0P_} {CLK clknet_1_1__leaf_u_reg_core_access_clk_registers_net D lost_mask_next SE scan_enable_0_48_net SI net15098 QN lost_mask_n}
@@ -38,24 +37,13 @@ cell read_data_2 AO22x1 {{u_reg_core.core_rdata[2]$_DFF_P_}} {A1 lost_mask_read 
 pin {u_reg_core.core_rdata[2]$_DFF_P_} D read_data_2_next
 
 # Record lost bit: p5_lost loads (displaced or p4_lost) and not LOST_MASK
-cell record_lost_mask AOI21x1 {eco_cell_13} {A1 eco_net_16 A2 eco_net_18 B lost_mask Y record_lost}
+cell record_lost_mask AOI21x1 {eco_cell_13} {A1 eco_net_16 A2 eco_net_18 B lost_mask Y eco_net_14}
 pin eco_cell_13 Y -
 tie eco_cell_13 {A B}
 
-# p5_lost clock: a buffer halfway along the 65 um leaf wire
-cell p5_lost_clock BUFx2 {eco_clock_leaf_700 u_publisher.p5_lost$_DFF_P_} {A eco_clock_net_701 Y p5_lost_clock}
-pin u_publisher.p5_lost$_DFF_P_ CLK p5_lost_clock
-
-# The buffer makes p5_lost's clock about 30 ps later, which took 1 ps of hold
-# from its data input and 18 ps from its scan input at SS. Both take a spare
-# buffer and an inverter pair as delay.
-cell record_lost_delay_0 BUFx2 {@record_lost_mask} {A record_lost Y record_lost_delayed}
-cell record_lost_delay_1 INVx2 {@record_lost_mask} {A record_lost_delayed Y record_lost_n}
-cell record_lost_delay_2 INVx2 {@record_lost_mask} {A record_lost_n Y eco_net_14}
-cell p5_lost_scan_delay_1 BUFx2 {u_publisher.p5_lost$_DFF_P_} {A eco_net_714 Y p5_lost_scan_1}
-cell p5_lost_scan_delay_2 INVx2 {@p5_lost_scan_delay_1} {A p5_lost_scan_1 Y p5_lost_scan_2}
-cell p5_lost_scan_delay_3 INVx2 {@p5_lost_scan_delay_1} {A p5_lost_scan_2 Y p5_lost_scan_3}
-pin u_publisher.p5_lost$_DFF_P_ SI p5_lost_scan_3
+# p5_lost keeps its own clock leaf. A spare buffer halfway along the 65 um
+# leaf wire cut its clock-pin slew from 59.4 to 44.6 ps at TT but made its
+# clock 34 ps later at SS, over the insertion and skew limits (run 14).
 
 # REVISION 0x12: bit 0 to tie-low, bit 1 to tie-high
 cell revision_bit_0 TIELOx1 {{u_reg_core.revision_bit[0].u_tie.high.u_cell}} {L =u_reg_core.revision_bit[0].u_tie.high.u_cell/H}
