@@ -9,13 +9,13 @@ asana_book,bench_update_interval_cycles,2
 asana_book,cell_area_um2,6123.21
 asana_book,core_area_um2,65047.1
 asana_book,die_area_um2,67887.6
-asana_book,excepted_endpoints,714
+asana_book,excepted_endpoints,718
 asana_book,exceptions,14
-asana_book,hold_slack_ns,0.00411
+asana_book,hold_slack_ns,0.004078
 asana_book,max_delays_ns,1.2412
 asana_book,period_ns,1.2412
-asana_book,power_mw,92.2835
-asana_book,setup_slack_ns,0.013599
-asana_book,synth_cells,44925
-asana_book,timed_endpoints,28750
-asana_book,wire_length_um,666698
+asana_book,power_mw,92.2836
+asana_book,setup_slack_ns,0.013697
+asana_book,synth_cells,44681
+asana_book,timed_endpoints,28754
+asana_book,wire_length_um,666773
