@@ -319,3 +319,91 @@ V7 and V8 are failures of the sign-off run of run record 10.
        only with open outputs. A change that uses one links it into a chain in
        metal.
      - ``equiv`` of runs 11 and 12; ``make check-scan`` and its self-test
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``LOST_MASK`` (``CONTROL`` bit 2) and sets ``REVISION`` to 0x12
+in the metal layers alone, on release 1.1's routed database and its spare
+cells. W1 to W3 are the findings of the review of release 1.1. W4 to W6 are
+hazards of the change itself, W4 a failure of runs 13 and 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The clock pin of ``u_publisher.p5_lost`` reads 59.4 ps of slew at TT
+       against the limit of 60, at the end of a 65 um wire from its own leaf
+       buffer, which stands beside the leaf's driver. Any load added there
+       breaks the limit.
+     - moderate
+     - Not fixed in release 1.2, for the reasons of W4: no leaf of the gather
+       clock gate comes within 64 um of ``p5_lost``, and a spare buffer on the
+       wire breaks the insertion and skew limits. The slew stays at 59.4 ps,
+       inside the limit, and a later change must not add a load to that leaf.
+     - ``clocks`` and ``make check-clock-tree`` of run 15; run 14 (the
+       buffer: 44.6 ps)
+   * - W2
+     - The frozen check of release 1.1 counts 748 added cells and its patch
+       report 786.
+     - minor
+     - Neither count is wrong. The 38 cells in between are the 36 spare
+       ``TIEHIx1`` and two spare ``TIELOx1`` cells, whose outputs are open, and
+       the check counts a cell only once one of its pins is on a net. A copy of
+       the database with those outputs on nets of their own counts 786. In
+       release 1.2 the same rule makes the check count cells_added 2 and
+       cells_removed 2 for the ``REVISION`` ties whose outputs changed, while
+       placement and base layers read 0 changes. The README and the run records
+       give both counts.
+     - run record 13, section Frozen counts of release 1.1; ``frozen`` of runs
+       14 and 15
+   * - W3
+     - The generated ``[frozen]`` reason of release 1.1 speaks of clock cells
+       that the repair swapped, and the repair swapped none.
+     - minor
+     - ``eco/frozen_list.py`` names swapped clock cells only when the repair
+       list has some, and writes a reason of its own for release 1.2.
+     - ``signoff/asana_book_frozen.toml`` as generated in runs 14 and 15
+   * - W4
+     - A spare ``BUFx2`` halfway along the ``p5_lost`` leaf wire
+       (``spare_publisher_3_bufx2_0``) brings its clock-pin slew at TT from
+       59.4 to 44.6 ps, but makes its clock 34 ps later at SS: 353.7 ps of
+       insertion against 350 and 87.2 ps of register skew against 80 (run 14,
+       project clock-tree check). It also took both inputs of ``p5_lost`` below
+       zero hold (run 13) until spare delays were added.
+     - serious
+     - ``p5_lost`` keeps the leaf buffer of release 1.1, with no spare buffer
+       and no delays. A nearer leaf of the same gate does not exist (the
+       nearest ``fill`` register on the gather clock stands 64 um away).
+     - ``make check-clock-tree`` of runs 14 (fails) and 15
+   * - W5
+     - A write to ``LOST_MASK`` can land while a lossy record is being formed,
+       so the record may show either value. A bench that expects one of them
+       fails at random, and one that accepts both on every record would miss
+       a mask applied at the wrong stage.
+     - moderate
+     - The interface gives the cycle at which each kind of record is formed and
+       allows both values only for a record formed between the write's request
+       and acknowledge. The mask is applied at ``p5_lost``, before the FIFO, so
+       a record waiting with ``rec_ready`` low never changes.
+     - bench runs recenter (28 trials each with ``rec_ready`` high and low),
+       backpressure (56 each), registers and random, which count the records
+       with one value allowed and with both. The bench allows both values
+       after a ``CONTROL`` write cut off by ``reg_rst_n``, but no run cuts one
+       off, so that case is not exercised
+   * - W6
+     - The new register takes a spare flop that stood outside the scan
+       chains, so scan does not test it until it is linked in, and its clock
+       must run at the ``CONTROL``-write edge.
+     - moderate
+     - The flop takes ``HOLD``'s leaf of the register access gate and joins
+       chain 2 between ``core_rdata[15]`` and ``clear`` in metal. The scan
+       check's list of spare flops drops from 30 to 29.
+     - scan shift simulation of run 15 (4,681 registers, 0 mismatches);
+       ``equiv`` and bench run registers

@@ -9,9 +9,30 @@ Inside are 22 SRAM macros and about 50,000 cells, clocked by ``clk`` at
 805.66 MHz and by ``reg_clk`` at 100 MHz, which is asynchronous to ``clk``. The
 ports, the register map and the outcome of each reset are specified in the
 Asana-BOOK interface, and the design itself in the Asana-BOOK design
-specification. These notes describe release 1.1, signed off by the release run
-of run record 12, and every figure below comes from that run unless it names
+specification. These notes describe release 1.2, signed off by the release run
+of run record 15, and every figure below comes from that run unless it names
 another source.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a change in the metal and via layers alone on the routed layout
+of release 1.1. No cell was added, removed, moved or resized, so the outline,
+the pins, the power grid and the base layers are those of release 1.1. For the
+top level:
+
+* ``CONTROL`` bit 2 is ``LOST_MASK``, read/write and 0 after core reset. While
+  it is 1, every record carries ``lost`` = 0, for trigger blocks that still
+  read record bits 15:11 as reserved. ``DROP_DISPLACED`` and ``DROP_EVICTED``
+  count as before. The Asana-BOOK interface, section Masking lost, gives the
+  record at which a write takes effect.
+* ``INFO`` ``REVISION`` reads 0x12.
+* The change took 11 of the 482 spare cells, so 471 are left (see `Spare
+  cells`_).
+* The new register is on scan chain 2, which grew from 573 to 574 flops and
+  now delivers its data as shifted in (see `Scan`_).
+* Nothing changed at the ports. The clock arrivals that the hand-off SDCs add
+  to the port delays are within 0.5 ps of release 1.1's (see `Port timing`_).
 
 Changes in release 1.1
 ----------------------
@@ -38,7 +59,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/views/``. Each one is built
-from the final routed database of release 1.1 (``build/eco/final.odb``), and
+from the final routed database of release 1.2 (``build/eco12/final.odb``), and
 make runs the flow first when that database is missing or its inputs have
 changed.
 
@@ -331,11 +352,11 @@ Clock         Pin                         ``func``    ``shift``
 ============  ==========================  ==========  ==========
 
 Both trees are built inside the block. The figures below are measured on the
-routed block of release 1.1 in ``func`` mode, from the clock pin to the clock
+routed block of release 1.2 in ``func`` mode, from the clock pin to the clock
 pins of the registers and macros. The specification limits insertion to 350 ps
-and skew to 80 ps at the slow corner. The figures come from the layout of run
-11: mean insertion from the sign-off command, latest insertion and skew from
-the project's clock-tree check, which make runs at all three corners.
+and skew to 80 ps at the slow corner. The figures come from run 15: mean
+insertion from the sign-off command, latest insertion and skew from the
+project's clock-tree check, which make runs at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -347,9 +368,9 @@ the project's clock-tree check, which make runs at all three corners.
      - Skew (ps)
    * - ``clk``
      - slow (SS, 0.63 V, 100 C)
-     - 275.7
-     - 327.0
-     - 60.6
+     - 275.6
+     - 326.9
+     - 60.5
    * - ``clk``
      - typical (TT)
      - 212.4
@@ -362,27 +383,32 @@ the project's clock-tree check, which make runs at all three corners.
      - 54.8
    * - ``reg_clk``
      - slow (SS, 0.63 V, 100 C)
-     - 143.5
-     - 174.0
-     - 51.0
+     - 143.6
+     - 174.1
+     - 51.1
    * - ``reg_clk``
      - typical (TT)
-     - 114.4
-     - 141.0
-     - 43.4
+     - 114.5
+     - 141.2
+     - 43.6
    * - ``reg_clk``
      - fast (FF)
      - 98.9
-     - 123.4
-     - 39.8
+     - 123.5
+     - 40.0
 
 The patch of release 1.1 hangs each new and spare flop on the leaf net of its
 nearest neighbour on the same clock gate, and gives the five new flops that
 stand more than 15 um from that leaf's driver a leaf buffer of their own
 beside the driver. Against release 1.0 (326.8 ps latest arrival and 60.1 ps
-skew at SS) the tree is nearly unchanged. The worst clock-pin slew at TT is
-59.4 ps, at ``u_publisher.p5_lost``, which its leaf buffer drives over 65 um,
-against the specification's 60 ps; no other clock pin reads over 55 ps.
+skew at SS) the tree is nearly unchanged, and release 1.2 moved only the clock
+pin of the spare flop that became ``LOST_MASK``, to the leaf of ``HOLD``. The
+worst clock-pin slew at TT is 59.4 ps, at ``u_publisher.p5_lost``, which its
+leaf buffer drives over 65 um, against the specification's 60 ps. No other
+clock pin reads over 55 ps. A spare buffer on that wire lowered the slew to
+44.6 ps but delayed the clock there by 34 ps at SS, over the insertion and skew
+limits (run 14), so release 1.2 leaves the leaf as it was. A later change must
+add no load to it.
 
 The port budgets count from the clock as the block's registers see it. The
 top should therefore deliver ``clk`` to the flops of the parser and the trigger
@@ -489,7 +515,7 @@ reference pins in its header:
 ==============  ===============  ===============
 Clock           Late (ps)        Early (ps)
 ==============  ===============  ===============
-``clk``         300.6              250.7
+``clk``         300.1              251.1
 ``reg_clk``     151.9              130.5
 ==============  ===============  ===============
 
@@ -529,38 +555,51 @@ transfer is tabulated in the Asana-BOOK interface, section Resets.
 Scan
 ----
 
-Every register is on a chain, and no chain mixes clock domains. The 30 spare
-flops (see `Spare cells`_) stand outside the chains:
+Every register is on a chain, and no chain mixes clock domains. The 29 spare
+flops that release 1.2 left unused (see `Spare cells`_) stand outside the
+chains:
 
 =============  ===========  ======  ===============
 Chains         Clock        Flops   At ``scan_out``
 =============  ===========  ======  ===============
-0, 1, 3, 6     ``clk``      574     as shifted in
-2, 4, 5        ``clk``      573     inverted
+0, 1, 2, 3, 6  ``clk``      574     as shifted in
+4, 5           ``clk``      573     inverted
 7              ``clk``      577     inverted
 8              ``reg_clk``  88      as shifted in
 =============  ===========  ======  ===============
 
 The chains differ by up to four flops, because the six registers of release
-1.1 joined the chains that pass nearest to them. The chains invert between flops, because the kit's scan flop has only an
-inverted output, so a chain of odd length delivers its data inverted. Both
-clocks shift at up to 100 MHz. ``scan_en`` must be held at 0 in ``func`` and at
-1 in ``shift``. With it high all clock gates are open and the macros are neither
-read nor written. Each hand-off SDC holds ``scan_en`` constant by case analysis
+1.1 joined the chains that pass nearest to them, and the ``LOST_MASK`` register
+of release 1.2 joined chain 2 between ``core_rdata[15]`` and ``clear``. The
+chains invert between flops, because the kit's scan flop has only an inverted
+output, so a chain of odd length delivers its data inverted. Chain 2 therefore
+delivered its data inverted in release 1.1 and delivers it as shifted in from
+release 1.2.
+
+Both clocks shift at up to 100 MHz. ``scan_en`` must be held at 0 in ``func``
+and at 1 in ``shift``. With it high all clock gates are open and the macros are
+neither read nor written. Each hand-off SDC holds ``scan_en`` constant by case analysis
 (0 in ``asana_book_func.sdc``, 1 in ``asana_book_shift.sdc``), so neither times
 it switching, and the top's test constraints must cover the change between
 shift and capture. Both resets are held high while shifting.
 
 The chains need no lockup latch inside the block. A chain of the top that joins
 a ``clk`` chain to the ``reg_clk`` chain needs a lockup latch at the top. The
-chain order is written by the flow to ``build/eco/scan_chains.txt`` next
-to the routed database of release 1.1. It changes whenever the layout is rebuilt, and it is
+chain order is written by the flow to ``build/eco12/scan_chains.txt`` next
+to the routed database of release 1.2. It changes whenever the layout is rebuilt, and it is
 not among the views that ``make views`` writes.
 
 Spare cells
 -----------
 
-Release 1.1 carries spare cells for later changes in the metal layers alone.
+Release 1.1 carries spare cells for later changes in the metal layers alone,
+and release 1.2 used 11 of them (``eco/release_1_2_spares.txt`` names each
+instance): the flop, two ``INVx2``, the ``BUFx2``, both ``AO22x1`` and two
+``NOR2x1`` of the group ``register_port_1`` for the ``LOST_MASK`` register,
+its read path and its scan link, the ``AOI21x1`` of ``recenter_pool_2`` for
+the masking of ``lost``, and two ties of the ``REVISION`` group. 471 spare cells
+are left, among them 29 flops and the other register port group whole. The
+table below gives the cells as release 1.1 placed them.
 They are placed in 30 groups among the logic of every region, and each group
 has the gates that a one-flop fix needs: the flop, an AO22 with an inverter as
 the select in front of it (the kit has no two-input multiplexer), NAND, NOR,
@@ -596,13 +635,13 @@ its nearest register, which sits behind a clock gate. The spare flops stand
 outside the scan chains: on a chain, with the output driving the next scan
 input, the sign-off command's equivalence check left the next state of 20 of
 the 30 spare flops undecided (run 10), and outside them it decides all of them
-(runs 11 and 12). The chain description ``build/eco/scan_chains.txt`` lists them as
+(runs 11, 12 and 15). The chain description ``build/eco12/scan_chains.txt`` lists them as
 ``spare`` lines, and the project's scan check requires that each has its
 output open. A metal-only change uses a group by cutting the tie from the
 inputs that it needs and wiring them and the output in the metal layers, with
 the base layers of the block unchanged. A change that takes a spare flop into
 use also links it into the nearest chain of its clock, between two registers,
-as the patch of release 1.1 does for its own registers. A
+as release 1.2 does for ``LOST_MASK``. A
 ``REVISION`` bit is changed by moving its net from its own tie cell to the tie
 of the other value that stands beside it. Such a change keeps the frozen
 placement and base layers, and it needs a new extraction and sign-off run of

@@ -24,6 +24,9 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 10      68158cc   1.1 sign-off     \+13.7    0           \+1.9     0           0       35,136
 11      128b96c   1.1 sign-off     \+13.6    0           \+4.1     0           0       35,132
 12      f431d7c   1.1 release      \+13.6    0           \+4.1     0           0       35,132
+13      e48de3d   1.2 metal route  \+13.7    0           -17.7     0           0       35,132
+14      baca5f3   1.2 sign-off     \+13.7    0           \+5.0     0           0       35,132
+15      36fa8ff   1.2 release      \+13.7    0           \+4.1     0           0       35,132
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -39,7 +42,9 @@ its sign-off (run record 07). Records: 01 (synthesis and window depth), 02
 tree, repair and the ECO), 06 (sign-off after the ECO), 07 (dummy-load
 leaves, threshold swaps and trimming the tree), 08 (release run of 1.0), 09
 (release 1.1 patch, first routes), 10 (release run of 1.1 that failed), 11
-(leaf buffers and spare flops outside the chains), 12 (release run of 1.1).
+(leaf buffers and spare flops outside the chains), 12 (release run of 1.1),
+13 (first metal-only pass of 1.2), 14 (the spare clock buffer at p5_lost), 15
+(release run of 1.2).
 
 Run 09 figures come from OpenROAD's extraction of the patched routed layout
 before any repair (hold at FF). Both of its rows were built from commit 7387fc3
@@ -51,3 +56,12 @@ chains), on release 1.0's build as in run 10; its area is the finishing
 stage's design area. Run 12 is the release run of release 1.1, from a clean
 checkout with ``build/`` empty (SIGNOFF PASS, and with ``--release``; run
 record 12); its figures equal run 11's.
+
+Run 13 figures come from the finishing stage's extraction of release 1.2's
+first metal-only pass, built from the working tree of commit e48de3d (hold at
+SS, at ``p5_lost``). Run 14 is the first complete build of release 1.2, from
+an empty ``build/`` at commit f68ecf9 and sign-off at baca5f3 (SIGNOFF PASS,
+but the project's clock-tree check failed at SS, run record 14). Run 15 is the
+release run of release 1.2 (SIGNOFF PASS and every project check, and with
+``--release``; run record 15). Their area is the finishing stage's design
+area, which the metal-only change leaves as release 1.1's.

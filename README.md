@@ -9,76 +9,154 @@ SRAM macros: the window store is sixteen `fakeram7_64x256` macros, four deep in
 each of four banks, because the memory release withdraws the 256x256 shape that
 the store was first planned on.
 
-This is release 1.1. It adds record bit 11 `lost`, which tells the trigger
-block that the book a record shows has lost depth that no update removed, and
-the `REVISION` field of `INFO` (0x11), each bit from its own tie cell. It was
-made as an ECO on the routed database of release 1.0, the way a change is
-made once the chip has placed the block, and it adds spare cells for later
-metal-only changes.
+This is release 1.2. It adds `CONTROL` bit 2 `LOST_MASK`, which holds record
+bit 11 `lost` at 0 for trigger blocks that still read bits 15:11 as reserved,
+and sets `INFO` `REVISION` to 0x12. It was made in the metal and via layers
+alone on the routed database of release 1.1, from 11 of the spare cells that
+release 1.1 placed for such a change: no cell was added, removed, moved or
+resized.
 
-Release 1.1 is signed off. Its release run (runs/12) is `make signoff
-CORES=8` from a clean checkout of commit f431d7c with `build/` empty, which
-rebuilt release 1.0's database bit for bit and then release 1.1 on it: `SIGNOFF
-PASS asana_book: 29 passed`, and `signoff run --release` on the same build
-passed too. The frozen check against release 1.0 counts cells_added 748,
-cells_removed 184, cells_resized 2, cells_moved 0 and nets_rerouted 1,207.
-Release 1.0 (commit 0906db1, runs/08) stays signed off as it was.
+Release 1.2 is signed off. Its release run (runs/15) is `make signoff CORES=8`
+in a clean clone of commit 36fa8ff: `SIGNOFF PASS asana_book: 29 passed`, with
+every project check passing, and `signoff run --release` on the same build
+passed too. The clone's `build/` held what make had built there at the two
+commits before (run 14): releases 1.0 and 1.1 from an empty `build/` and the
+1.2 synthesis, whose inputs 36fa8ff does not change. Make reused those stages
+by content and made the 1.2 metal change, its finish and everything after
+anew. The frozen check against release 1.1 counts
+cells_resized 0, cells_moved 0 and nets_rerouted 105, and cells_added 2 and
+cells_removed 2, which are no added or removed cells: the check counts a cell
+only while one of its pins is on a net, and the change moved two `REVISION`
+bits from their own tie cells to the spare ties beside them (run record 13,
+section Frozen counts). The patch report counts 0 and 0. Releases 1.1 (commit
+f431d7c, runs/12) and 1.0 (commit 0906db1, runs/08) stay signed off as they
+were.
 
 ## Targets and results
 
-Figures are from runs/12 (the release run, make signoff from a clean checkout
-of commit f431d7c), from the sign-off command unless the run column names a
-project check. Those that rest on the SRAMs' typical-only views are estimates.
+Figures are from runs/15 (the release run of release 1.2), from the sign-off
+command unless the run column names a project check. Those that rest on the
+SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup +13.6 ps | runs/12 |
-| Hold, every corner and mode | 0 ps | +4.1 ps at FF | runs/12 |
-| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/12 |
-| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/12 |
+| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup +13.7 ps | runs/15 |
+| Hold, every corner and mode | 0 ps | +4.1 ps at FF | runs/15 |
+| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/15 |
+| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/15 |
 | Ingress stall of one re-center | at most 8 cycles | 6 cycles | bench, worst run |
-| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on both releases' netlists and the databases | runs/12 |
-| Placed cells | about 50,000 | 49,636 | runs/12 |
-| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2), unchanged | runs/12 |
-| Clock skew at registers | 80 ps | 55.5 ps | runs/12 |
-| Clock insertion delay | 350 ps | 275.7 ps mean at SS | runs/12 |
-| Clock-pin slew at TT | 60 ps | 59.4 ps | runs/12 |
-| Signal slew and capacitance | Liberty and SDC | met | runs/12 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | runs/12 |
-| Equivalence with the 1.1 synthesis | proved | proved: ports, outputs, registers, clocks, resets, macro inputs | runs/12 |
-| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | pass: cells_added 748, cells_removed 184, cells_resized 2, cells_moved 0, nets_rerouted 1,207 | runs/12 |
-| SLVT share | at most 25% of cells | 8.1% (4,019 of 49,636) | runs/12 |
-| Static IR drop per rail | 3% | 1.40% (9.77 mV, estimate) | runs/12 |
-| Power at the workload | | 92.3 mW, 80.3 mW of it in macros (estimate) | runs/12 |
-| Flops behind clock gates | at least 90% | 96.9% of 4,710 | own check, runs/12 |
-| Idle standard-cell power | at most 15% of full load | 5.9% (0.65 of 11.11 mW) | own check, runs/12 |
-| Spare cells | about 1% of placed cells | 482 in 30 groups (0.97%) | patch report, runs/12 |
+| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on the three releases' netlists and the databases | runs/15 |
+| Placed cells | about 50,000 | 49,636, unchanged | runs/15 |
+| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2), unchanged | runs/15 |
+| Clock skew at registers | 80 ps | 55.4 ps | runs/15 |
+| Clock insertion delay | 350 ps | 275.6 ps mean at SS | runs/15 |
+| Clock-pin slew at TT | 60 ps | 59.4 ps, at `u_publisher.p5_lost` | runs/15 |
+| Signal slew and capacitance | Liberty and SDC | met | runs/15 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | runs/15 |
+| Equivalence with the 1.2 synthesis | proved | proved: ports, outputs, registers, clocks, resets, macro inputs | runs/15 |
+| Frozen against release 1.1 | ports, pins, pin order, outline, placement, base layers, clock tree | pass: cells_added 2, cells_removed 2 (ties, see above), cells_resized 0, cells_moved 0, nets_rerouted 105 | runs/15 |
+| SLVT share | at most 25% of cells | 8.1% (4,019 of 49,636) | runs/15 |
+| Static IR drop per rail | 3% | 1.40% (9.77 mV, estimate) | runs/15 |
+| Power at the workload | | 92.3 mW, 80.3 mW of it in macros (estimate) | runs/15 |
+| Flops behind clock gates | at least 90% | 96.9% of 4,710 | own check, runs/15 |
+| Idle standard-cell power | at most 15% of full load | 5.9% (0.65 of 11.11 mW) | own check, runs/15 |
+| Spare cells | about 1% of placed cells | 11 of 482 used, 471 left in 30 groups | patch report, runs/15 |
 
-Project checks of runs/12: the clock-tree check passed at SS, TT and FF in
-both modes (clk latest 327.0 ps and skew 60.6 ps at SS), the scan shift
-simulation passed through all nine chains (4,680 registers, 0 mismatches; the
-30 spare flops stand outside the chains), the four-state simulation passed (0
-unknowns), the idle-power, clock-gating and SLVT-share checks passed, and the
-floorplan and withdrawn-shape checks passed. Run record 12 gives the rest.
-The worst clock-pin slew is 0.6 ps inside its limit, at `u_publisher.p5_lost`
-at the end of the 65 um wire from its own leaf buffer; no other clock pin
-reads over 55 ps (run record 11).
+Project checks of runs/15: the clock-tree check passed at SS, TT and FF in
+both modes (clk latest 326.9 ps and skew 60.5 ps at SS), the scan shift
+simulation passed through all nine chains (4,681 registers, 0 mismatches,
+with the `LOST_MASK` register on chain 2 and the 29 unused spare flops
+outside the chains), the four-state simulation passed, the idle-power,
+clock-gating and SLVT-share checks passed, the spare table matched its
+generator, and the floorplan and withdrawn-shape checks passed. Run record 15
+gives the rest.
 
-Closed in release 1.1: the clock-pin slew at TT and the spare flops' next
-states in the equivalence check, both open after runs/10 (run record 11 gives
-the causes and fixes). `signoff/pending` is empty. Known limits, none of them
-a failing check: the clock-pin slew margin is 0.6 ps; the spare flops are not
-on the scan chains, so scan does not test them until a change links one in;
-the frozen check counts 748 added cells where the patch report counts 786,
-and the difference was not looked into.
+Closed in release 1.2: review findings 2 and 3 of release 1.1 (run record 13
+and the frozen table's generator). Open, with no check failing: finding 1,
+the clock-pin slew of 59.4 ps at `u_publisher.p5_lost`, 0.6 ps inside its
+limit. Neither way that the finding named could serve: no leaf of its clock
+gate comes within 64 um of it, and a spare buffer on its 65 um leaf wire
+(run 14) cut the slew to 44.6 ps but made its clock 34 ps later at SS, over
+the insertion (353.7 ps) and skew (87.2 ps) limits. A wider wire on that net
+was not tried. `signoff/pending` is empty. Known limits, none of them a
+failing check: the margin above; the 29 unused spare flops are not on the scan
+chains, so scan does not test them until a change links one in; no bench run
+cuts a `CONTROL` write off with `reg_rst_n`.
 
-![Routed layout of release 1.1 (runs/12): macros, placed cells and clock nets (make picture)](runs/asana_book_layout.png)
+![Routed layout of release 1.2 (runs/15): macros, placed cells and clock nets, with the 11 spare cells that the change used ringed in white (make picture)](runs/asana_book_layout.png)
 
 ## Releases
 
+### Release 1.2
+
+Release 1.2 is the landing commit of this README. Its product change is the
+patch `eco/release_1_2.patch`, which make applies on top of release 1.1's
+sources to a copy in `build/eco12/source`. Make then builds it on release
+1.1's final database:
+
+1. Release 1.0's database and release 1.1's on it, exactly as released (see
+   below), ending in `build/eco/final.odb`.
+2. Synthesis of the 1.2 sources with the released settings
+   (`build/eco12/synth/asana_book.v`, the `files.synth` of the sign-off).
+3. The sinks whose logic changed, from both releases' RTL in Yosys's generic
+   gates, as for release 1.1 (`build/eco12/changed_sinks.txt`).
+4. The spare table `eco/release_1_2_spares.txt`, which maps each new function
+   onto a named spare instance with its group, distance and pins.
+   `eco/pick_spares.tcl` wrote it from the logic in
+   `eco/release_1_2_logic.txt`, choosing for each function the nearest free
+   spare of its kind to the cells that it joins, and `make check-spare-table`
+   writes it again from release 1.1's database and fails on any difference.
+5. The metal change (`eco/metal.tcl`): the pins of the table move to their new
+   nets, the ties that the change frees take the inputs that it leaves open,
+   the wires of every touched net are destroyed and only those nets are routed
+   again, by an incremental global route and a detailed route. Fill and taps
+   stay. `eco/scan_relink.py` writes the new chain file.
+6. Finish on extracted parasitics with no repair (`flow/finish.tcl`), GDS,
+   and the patch report `build/eco12/patch_report.txt`, which lists each
+   reconnected pin, each spare used and each net whose wiring differs from
+   release 1.1 (`eco/rerouted_nets.py`, from both final DEFs).
+
+The spares that the change took, from the table:
+
+| Function | Kind | Spare instance | Group |
+|---|---|---|---|
+| `lost_mask` register | SDFHx1 | `spare_register_port_1_sdfhx1_0` | register_port_1 |
+| write enable (inverted `CONTROL` write) | INVx2 | `spare_register_port_1_invx2_0` | register_port_1 |
+| load select | AO22x1 | `spare_register_port_1_ao22x1_1` | register_port_1 |
+| core reset | NOR2x1 | `spare_register_port_1_nor2x1_0` | register_port_1 |
+| `lost_mask` output | INVx2 | `spare_register_port_1_invx2_1` | register_port_1 |
+| scan link to `clear` | BUFx2 | `spare_register_port_1_bufx2_0` | register_port_1 |
+| read select | NOR2x1 | `spare_register_port_1_nor2x1_1` | register_port_1 |
+| read data bit 2 | AO22x1 | `spare_register_port_1_ao22x1_0` | register_port_1 |
+| `lost` masking | AOI21x1 | `spare_recenter_pool_2_aoi21x1_0` | recenter_pool_2 |
+| `REVISION` bit 0 to 0 | TIELOx1 | `spare_revision_0` | revision |
+| `REVISION` bit 1 to 1 | TIEHIx1 | `spare_revision_5` | revision |
+
+By kind that is one SDFHx1, two INVx2, one BUFx2, two AO22x1, two NOR2x1, one
+AOI21x1, one TIELOx1 and one TIEHIx1, and 471 spare cells are left. The new
+register takes the clock of `HOLD`: the leaf
+`clknet_1_1__leaf_u_reg_core_access_clk_registers_net` of the register access
+gate, which runs at reset and while a register request is being served, so it
+runs at the edge of every `CONTROL` write. The register joins scan chain 2 in
+metal, between `core_rdata[15]` and `clear`.
+
+`signoff/asana_book.toml` reads the 1.2 files. Its `[frozen]` table
+(`signoff/asana_book_frozen.toml`, written by `eco/frozen_list.py` from the
+patch report) starts from release 1.1's final database and keeps ports, pins,
+pin order, outline, placement, base layers and clock tree, with one
+exception: the spare flop, whose clock pin the change moved to `HOLD`'s leaf.
+
+To rebuild all three releases, make `build/` a link to an empty folder with
+about 40 GB free and run `make signoff CORES=8`. From an empty `build/` (run
+14), release 1.0 took about 100 minutes (55 of them in detailed routing,
+27 GB), the 1.1 stages 37 minutes (33 in the patch), the 1.2 metal change 29
+minutes (28 in its detailed route, 29 GB) and its finish 2. In the release run
+the sign-off command took 19 minutes (`-j 12`) and the
+project checks and views about 40 minutes.
+
 ### Release 1.1
 
-Release 1.1 is the landing commit of this README. Its product change
+Release 1.1 is commit f431d7c, signed off by run 12. Its product change
 (record bit 11 `lost`, `INFO` `REVISION` 0x11) is the patch
 `eco/release_1_1.patch`, which make applies to a copy of `rtl/` and `tb/` in
 `build/eco/source`. Make then builds it on top of release 1.0:
@@ -100,20 +178,18 @@ Release 1.1 is the landing commit of this README. Its product change
 5. Repair on extracted parasitics (`eco/repair.tcl`), the spare gates' supply
    pins (`eco/supply.tcl`), fill, GDS and views.
 
-`signoff/asana_book.toml` reads the 1.1 files, and its `[frozen]` table
-(`signoff/asana_book_frozen.toml`, written by `eco/frozen_list.py` from the
-patch report and the repair list) starts from release 1.0's final database,
-keeps ports, pins, pin order, outline, placement and clock tree, and lists the
-184 removed cells and what the patch adds to the clock tree: 36 flops (six
-registers and 30 spare flops) and five leaf buffers. The repair swapped no
-clock cell in this release.
-
-To rebuild, make `build/` a link to an empty folder with about 35 GB free and
-run `make signoff CORES=8`. In the release run (runs/12), which took this way
-from an empty `build/`, release 1.0 took about 100 minutes (51 of them in
-detailed routing, 27 GB), the 1.1 stages 33 minutes (27 in the patch's
-detailed route), the sign-off command 14 minutes and the project checks and
-views about 30.
+At commit f431d7c, `signoff/asana_book.toml` read the 1.1 files, and its
+`[frozen]` table started from release 1.0's final database, kept ports, pins,
+pin order, outline, placement and clock tree, and listed the 184 removed cells
+and what the patch added to the clock tree: 36 flops (six registers and 30
+spare flops) and five leaf buffers. The repair swapped no clock cell. On main,
+make still builds release 1.1 exactly and writes that table to
+`build/eco/frozen.toml`, but the sign-off configuration reads release 1.2. To
+sign off release 1.1 itself, check out commit f431d7c and run `make signoff
+CORES=8` there. In its release run (runs/12), from an empty `build/`, release
+1.0 took about 100 minutes (51 of them in detailed routing, 27 GB), the 1.1
+stages 33 minutes (27 in the patch's detailed route), the sign-off command 14
+minutes and the project checks and views about 30.
 
 ### Release 1.0
 
@@ -137,13 +213,20 @@ rebuilds release 1.0's database exactly (`build/asana_book/final.odb`), and
 | `make eco-synth` | synthesis of release 1.1 (its `files.synth`) |
 | `make eco-patch` | the patch on release 1.0's final database: changed cones, spare cells, chains, incremental routing |
 | `make eco-finish` | repair on extracted parasitics, fill, final database and GDS of release 1.1 |
-| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | the whole build of both releases, the sign-off command on release 1.1 and every project check |
+| `make eco12-source` | release 1.2 sources: `eco/release_1_2.patch` applied to a copy of release 1.1's |
+| `make eco12-synth` | synthesis of release 1.2 (its `files.synth`) |
+| `make check-spare-table` | writes the spare table again from its generator and compares it with `eco/release_1_2_spares.txt` |
+| `make eco12-metal` | the metal-only change on release 1.1's final database: spare pins reconnected, touched nets routed |
+| `make eco12-finish` | final database of release 1.2 on extracted parasitics, and its GDS |
+| `make picture` | the layout picture of the final database, with the used spare cells marked |
+| `make views` | hand-off views of release 1.2: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make signoff` | the whole build of the three releases, the sign-off command on release 1.2 and every project check |
 | `make check-floorplan`, `make check-withdrawn` | the project's floorplan and withdrawn-shape checks |
 | `make model` | the Murphi models (outside CI, needs the apt package rumur) |
 
-`.ci/run` runs the targets of `make ci`, which applies the release 1.1 patch to a copy of the sources, builds the restricted platform, synthesizes release 1.0,
-places through global placement, checks the floorplan and the withdrawn macro
+`.ci/run` runs the targets of `make ci`, which applies the release 1.1 and 1.2
+patches to a copy of the sources, builds the restricted platform, synthesizes
+release 1.0, places through global placement, checks the floorplan and the withdrawn macro
 shape, runs the early sign-off on the placed database, and runs the sign-off
 command on the lock, design, testbench, coverage and mutants.
 
