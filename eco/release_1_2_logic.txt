@@ -41,9 +41,18 @@ cell record_lost_mask AOI21x1 {eco_cell_13} {A1 eco_net_16 A2 eco_net_18 B lost_
 pin eco_cell_13 Y -
 tie eco_cell_13 {A B}
 
-# p5_lost keeps its own clock leaf. A spare buffer halfway along the 65 um
-# leaf wire cut its clock-pin slew from 59.4 to 44.6 ps at TT but made its
-# clock 34 ps later at SS, over the insertion and skew limits (run 14).
+# p5_lost clock: release 1.1 gave p5_lost its own leaf buffer
+# (eco_clock_leaf_700), but placed it beside the gather clock's BUFx12 leaf
+# driver, 65 um from the register, so the BUFx2 drives the whole wire and the
+# clock-pin slew reads 59.4 ps at TT. A spare BUFx2 near the register takes
+# the leaf buffer's place: the BUFx12 drives the long wire to it, and it drives
+# a short one to the register, with the same number of buffers as before. The
+# old leaf buffer leaves the tree with its output open and its input tied.
+# (Run 14 put a spare buffer behind the old one instead: slew 44.6 ps, but the
+# clock came 34 ps later at SS, over the insertion and skew limits.)
+pin eco_clock_leaf_700 Y -
+tie eco_clock_leaf_700 {A}
+cell p5_lost_clock BUFx2 {{u_publisher.p5_lost$_DFF_P_}} {A =eco_clock_leaf_700/A Y eco_clock_net_701}
 
 # REVISION 0x12: bit 0 to tie-low, bit 1 to tie-high
 cell revision_bit_0 TIELOx1 {{u_reg_core.revision_bit[0].u_tie.high.u_cell}} {L =u_reg_core.revision_bit[0].u_tie.high.u_cell/H}
