@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Completes a metal-only change's patch report with the nets whose wiring
-differs between the start and final DEF, new nets included."""
+differs between the start and final DEF (rerouted) and the nets that only the
+final DEF has (created). The sign-off's nets_rerouted counts the first kind
+alone, since a net that the start lacks has no wiring to compare."""
 
 import argparse
 import sys
@@ -52,16 +54,20 @@ def main():
     removed = sorted(name for name in start if name not in final)
     if removed:
         sys.exit(f"ERROR nets of the start that the final layout lacks: {' '.join(removed[:10])}")
-    rerouted = sorted(name for name in final if start.get(name) != final[name])
+    rerouted = sorted(name for name in final if name in start and start[name] != final[name])
+    created = sorted(name for name in final if name not in start)
     with open(args.report) as handle:
         lines = handle.read().splitlines()
     with open(args.out, "w") as out:
         for line in lines:
             out.write(line + "\n")
         out.write(f"nets_rerouted {len(rerouted)}\n")
+        out.write(f"nets_created {len(created)}\n")
         for name in rerouted:
             out.write(f"rerouted {name}\n")
-    print(f"nets rerouted: {len(rerouted)} of {len(final)}")
+        for name in created:
+            out.write(f"created {name}\n")
+    print(f"nets rerouted: {len(rerouted)} of {len(start)} in the start, nets created: {len(created)}")
 
 
 if __name__ == "__main__":
