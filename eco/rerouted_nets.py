@@ -1,11 +1,22 @@
 #!/usr/bin/env python3
-"""Completes a metal-only change's patch report with the nets whose wiring
-differs between the start and final DEF (rerouted) and the nets that only the
-final DEF has (created). The sign-off's nets_rerouted counts the first kind
-alone, since a net that the start lacks has no wiring to compare."""
+"""Completes a metal-only change's patch report from the start and final DEF.
+
+It adds, each with a count and a line a net:
+- rerouted: nets of both layouts whose wiring or connections differ;
+- retyped: nets of both layouts whose USE differs (SIGNAL to CLOCK, say),
+  wiring or not;
+- created: nets that only the final layout has, which have no wiring to
+  compare with the start;
+- load: the cells on an existing net that a pin of the change joined from
+  open (a spare's output), which keep their own pin but get a new driver.
+"""
 
 import argparse
+import re
 import sys
+
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+USE = re.compile(r"\+ USE (\w+)")
 
 
 def read_nets(path):
@@ -41,6 +52,20 @@ def read_nets(path):
     return nets
 
 
+def parts(text):
+    """Connections, use and wiring of one net's DEF text."""
+    cut = text.find("+ ROUTED")
+    head = text if cut < 0 else text[:cut]
+    wiring = "" if cut < 0 else text[cut:]
+    use = USE.search(head)
+    connections = frozenset(CONNECTION.findall(head))
+    return connections, use.group(1) if use else "-", wiring
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
@@ -54,20 +79,59 @@ def main():
     removed = sorted(name for name in start if name not in final)
     if removed:
         sys.exit(f"ERROR nets of the start that the final layout lacks: {' '.join(removed[:10])}")
-    rerouted = sorted(name for name in final if name in start and start[name] != final[name])
+    rerouted = []
+    retyped = []
+    for name in sorted(final):
+        if name not in start or start[name] == final[name]:
+            continue
+        old_connections, old_use, old_wiring = parts(start[name])
+        new_connections, new_use, new_wiring = parts(final[name])
+        if old_connections != new_connections or old_wiring != new_wiring:
+            rerouted.append(name)
+        if old_use != new_use:
+            retyped.append((name, old_use, new_use))
+        if (old_connections, old_use, old_wiring) == (new_connections, new_use, new_wiring):
+            sys.exit(f"ERROR net {name} differs in a way that this script does not read")
     created = sorted(name for name in final if name not in start)
+
     with open(args.report) as handle:
         lines = handle.read().splitlines()
+    moved = set()
+    joined = set()
+    for line in lines:
+        fields = line.split()
+        if fields and fields[0] == "pin":
+            if len(fields) != 5:
+                sys.exit(f"ERROR unparsed pin line in {args.report}: {line}")
+            moved.add((plain(fields[1]), fields[2]))
+            if fields[3] == "-" and fields[4] != "-":
+                joined.add(fields[4])
+    loads = []
+    for name in sorted(joined):
+        if name not in start:
+            continue
+        if name not in final:
+            sys.exit(f"ERROR net {name} of the report is not in {args.final_def}")
+        for inst, pin in sorted(parts(final[name])[0]):
+            if (plain(inst), pin) not in moved:
+                loads.append((name, plain(inst), pin))
+
     with open(args.out, "w") as out:
         for line in lines:
             out.write(line + "\n")
         out.write(f"nets_rerouted {len(rerouted)}\n")
+        out.write(f"nets_retyped {len(retyped)}\n")
         out.write(f"nets_created {len(created)}\n")
         for name in rerouted:
             out.write(f"rerouted {name}\n")
+        for name, old, new in retyped:
+            out.write(f"retyped {name} {old} {new}\n")
         for name in created:
             out.write(f"created {name}\n")
-    print(f"nets rerouted: {len(rerouted)} of {len(start)} in the start, nets created: {len(created)}")
+        for name, inst, pin in loads:
+            out.write(f"load {name} {inst} {pin}\n")
+    print(f"nets rerouted: {len(rerouted)} of {len(start)} in the start, retyped: {len(retyped)}, "
+          f"created: {len(created)}; loads with a new driver: {len(loads)}")
 
 
 if __name__ == "__main__":
