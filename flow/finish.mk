@@ -192,6 +192,19 @@ check-clock-tree-selftest: $(CLOCK_CHECK_DB)
 	@grep -E "^FAIL" $(CLOCK_SELFTEST_LOGS)/check_clock_tree_selftest.log | head -6
 	@echo "check_clock_tree fails as it should"
 
+# Slew at the clock pins of registers and macros at TT, a report for the run
+# records, with the pins named in REPORT_PINS
+REPORT_PINS ?= u_publisher.p5_lost$$_DFF_P_/CLK
+CLOCK_SLEW_REPORT := $(FINAL)/reports/clock_pin_slew.log
+
+.PHONY: report-clock-pin-slew
+report-clock-pin-slew: $(CLOCK_CHECK_DB)
+	@mkdir -p $(dir $(CLOCK_SLEW_REPORT))
+	@env $(LAYOUT_SETTINGS) RESULTS_DIR=$(abspath $(dir $(CLOCK_SLEW_REPORT))) CHECK_DB=$(abspath $(CLOCK_CHECK_DB)) \
+	    'REPORT_PINS=$(REPORT_PINS)' timeout $(CHECK_TIMEOUT) $(OPENROAD_RUN) scripts/clock_pin_slew.tcl \
+	    > $(CLOCK_SLEW_REPORT) 2>&1 || { tail -5 $(CLOCK_SLEW_REPORT); exit 1; }
+	@grep -E "^Clock-pin slew|^worst|^named" $(CLOCK_SLEW_REPORT)
+
 # Withdrawn memory shape in the final layout
 .PHONY: check-withdrawn-final
 check-withdrawn-final: $(FINAL)/final.odb $(FINAL)/final.v build/platform/asap7.manifest
