@@ -11,11 +11,11 @@ asana_book,core_area_um2,65047.1
 asana_book,die_area_um2,67887.6
 asana_book,excepted_endpoints,718
 asana_book,exceptions,14
-asana_book,hold_slack_ns,0.004078
+asana_book,hold_slack_ns,0.005046
 asana_book,max_delays_ns,1.2412
 asana_book,period_ns,1.2412
-asana_book,power_mw,92.2836
-asana_book,setup_slack_ns,0.013697
+asana_book,power_mw,92.283
+asana_book,setup_slack_ns,0.013693
 asana_book,synth_cells,44681
 asana_book,timed_endpoints,28754
-asana_book,wire_length_um,666773
+asana_book,wire_length_um,666788
