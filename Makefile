@@ -107,7 +107,7 @@ early: $(EARLY_DATABASE)
 SIGNOFF_CORES ?= 12
 .PHONY: signoff-run
 signoff:
-	$(MAKE) -k signoff-run check-withdrawn check-floorplan check-clock-tree \
+	$(MAKE) -k signoff-run check-withdrawn check-floorplan check-spare-table check-clock-tree \
 	    check-clock-tree-selftest checks-final checks-selftest check-four-state views \
 	    $(HANDOFF_CHECKS) picture
 

@@ -1,7 +1,11 @@
 Release 1.2 release run
 =======================
 
-Run 15 is the release run of release 1.2: ``make signoff CORES=8`` in a clean
+Run 16 replaced this run as the release run of release 1.2, with a spare
+leaf buffer at ``p5_lost`` (run record 16). The figures below stay those of
+run 15.
+
+Run 15 was the release run of release 1.2: ``make signoff CORES=8`` in a clean
 clone of commit 36fa8ff, with an empty ``HOME`` and the locked limits beside
 the clone, and no ``-j``. The clone is the one of run 14. Its ``build/`` held
 what make had built there at commits f68ecf9 and baca5f3: releases 1.0 and 1.1
@@ -44,7 +48,9 @@ Verdict
 
 ``make signoff`` ended with status 0, and every project check passed: the
 withdrawn-shape check on the three releases' netlists and the databases, the
-floorplan check, the spare-table check, the clock-tree check at SS, TT and FF
+floorplan check, the spare-table check (a make call of its own in the same
+clone, since ``make signoff`` did not include it; run record 16), the
+clock-tree check at SS, TT and FF
 in both modes and its self-test, the scan shift simulation through all nine
 chains and its self-test, the four-state simulation, the idle-power,
 clock-gating and SLVT-share checks and their self-tests, the hand-off views
