@@ -325,8 +325,9 @@ Release 1.2
 
 Release 1.2 adds ``LOST_MASK`` (``CONTROL`` bit 2) and sets ``REVISION`` to 0x12
 in the metal layers alone, on release 1.1's routed database and its spare
-cells. W1 to W3 are the findings of the review of release 1.1. W4 to W6 are
-hazards of the change itself, W4 a failure of runs 13 and 14.
+cells. W1 to W3 are the findings of the review of release 1.1. W4 to W7 are
+hazards of the change itself, W4 a failure of runs 13 and 14 and W7 one of
+run 16's first sign-off call.
 
 .. list-table::
    :header-rows: 1
@@ -343,12 +344,17 @@ hazards of the change itself, W4 a failure of runs 13 and 14.
        buffer, which stands beside the leaf's driver. Any load added there
        breaks the limit.
      - moderate
-     - Not fixed in release 1.2, for the reasons of W4: no leaf of the gather
-       clock gate comes within 64 um of ``p5_lost``, and a spare buffer on the
-       wire breaks the insertion and skew limits. The slew stays at 59.4 ps,
-       inside the limit, and a later change must not add a load to that leaf.
-     - ``clocks`` and ``make check-clock-tree`` of run 15; run 14 (the
-       buffer: 44.6 ps)
+     - Fixed by metal. The spare ``BUFx2`` nearest to ``p5_lost``
+       (``spare_publisher_0_bufx2_0``, 18.9 um away) takes the old leaf
+       buffer's place: its input is on the gather clock's leaf net, driven by
+       a BUFx12, and it drives ``p5_lost``'s clock net. The old leaf buffer
+       leaves the tree with its output open and its input tied low. The path
+       keeps one buffer, so the clock does not come later as in W4: it reaches
+       ``p5_lost`` at 309.8 ps at SS, against 319.8 ps in release 1.1. The
+       clock-pin slew there reads 18.8 ps at TT, and the block's worst 44.7 ps.
+     - ``make report-clock-pin-slew``, ``clocks`` and ``make
+       check-clock-tree`` of run 16 (run 15: 59.4 ps; run 14, the buffer
+       behind the old one: 44.6 ps)
    * - W2
      - The frozen check of release 1.1 counts 748 added cells and its patch
        report 786.
@@ -360,16 +366,22 @@ hazards of the change itself, W4 a failure of runs 13 and 14.
        release 1.2 the same rule makes the check count cells_added 2 and
        cells_removed 2 for the ``REVISION`` ties whose outputs changed, while
        placement and base layers read 0 changes. The README and the run records
-       give both counts.
-     - run record 13, section Frozen counts of release 1.1; ``frozen`` of runs
-       14 and 15
+       give both counts. Release 1.2's rerouted nets differed the same way
+       (105 in the check, 113 in the patch report, run 15): the patch report
+       counted the 8 nets that the change created, which the start lacks. It
+       now gives 100 rerouted, 5 retyped (``USE SIGNAL`` to ``USE CLOCK``, same
+       wiring) and 8 created nets for run 15, and the check's 105 equals 100
+       plus 5. For run 16 the check counts 109 and the report 104 rerouted and
+       5 retyped, one net being in both.
+     - run record 13, section Frozen counts of release 1.1; run record 16,
+       section Frozen figures; ``frozen`` of runs 14, 15 and 16
    * - W3
      - The generated ``[frozen]`` reason of release 1.1 speaks of clock cells
        that the repair swapped, and the repair swapped none.
      - minor
      - ``eco/frozen_list.py`` names swapped clock cells only when the repair
        list has some, and writes a reason of its own for release 1.2.
-     - ``signoff/asana_book_frozen.toml`` as generated in runs 14 and 15
+     - ``signoff/asana_book_frozen.toml`` as generated in runs 14, 15 and 16
    * - W4
      - A spare ``BUFx2`` halfway along the ``p5_lost`` leaf wire
        (``spare_publisher_3_bufx2_0``) brings its clock-pin slew at TT from
@@ -378,10 +390,12 @@ hazards of the change itself, W4 a failure of runs 13 and 14.
        project clock-tree check). It also took both inputs of ``p5_lost`` below
        zero hold (run 13) until spare delays were added.
      - serious
-     - ``p5_lost`` keeps the leaf buffer of release 1.1, with no spare buffer
-       and no delays. A nearer leaf of the same gate does not exist (the
-       nearest ``fill`` register on the gather clock stands 64 um away).
-     - ``make check-clock-tree`` of runs 14 (fails) and 15
+     - No spare buffer is added behind a leaf buffer. A nearer leaf of the
+       same gate does not exist (the nearest ``fill`` register on the gather
+       clock stands 64 um away). Run 15 kept release 1.1's leaf buffer, with
+       no delays; run 16 replaces it by a spare buffer near the register
+       (W1), with no delays either.
+     - ``make check-clock-tree`` of runs 14 (fails), 15 and 16
    * - W5
      - A write to ``LOST_MASK`` can land while a lossy record is being formed,
        so the record may show either value. A bench that expects one of them
@@ -405,5 +419,17 @@ hazards of the change itself, W4 a failure of runs 13 and 14.
      - The flop takes ``HOLD``'s leaf of the register access gate and joins
        chain 2 between ``core_rdata[15]`` and ``clear`` in metal. The scan
        check's list of spare flops drops from 30 to 29.
-     - scan shift simulation of run 15 (4,681 registers, 0 mismatches);
-       ``equiv`` and bench run registers
+     - scan shift simulation of runs 15 and 16 (4,681 registers, 0
+       mismatches); ``equiv`` and bench run registers
+   * - W7
+     - A spare buffer that becomes a register's leaf buffer leaves that
+       register's clock pin on its net but gives it a new driver. The frozen
+       table's generator listed only clock pins that moved to another net, so
+       the first sign-off call of run 16 failed ``frozen/clock_tree`` on
+       ``p5_lost``.
+     - minor
+     - ``eco/rerouted_nets.py`` lists in the patch report the cells on every
+       existing net that a spare output joins, and ``eco/frozen_list.py``
+       lists a clock pin among them as an exception, with its reason. The
+       generator stops on a load line that it cannot read.
+     - ``frozen`` of run 16 (four exceptions, each matching a change)

@@ -10,7 +10,7 @@ Inside are 22 SRAM macros and about 50,000 cells, clocked by ``clk`` at
 ports, the register map and the outcome of each reset are specified in the
 Asana-BOOK interface, and the design itself in the Asana-BOOK design
 specification. These notes describe release 1.2, signed off by the release run
-of run record 15, and every figure below comes from that run unless it names
+of run record 16, and every figure below comes from that run unless it names
 another source.
 
 Changes in release 1.2
@@ -27,12 +27,13 @@ top level:
   count as before. The Asana-BOOK interface, section Masking lost, gives the
   record at which a write takes effect.
 * ``INFO`` ``REVISION`` reads 0x12.
-* The change took 11 of the 482 spare cells, so 471 are left (see `Spare
-  cells`_).
+* The change took 12 of the 482 spare cells, so 470 are left (see `Spare
+  cells`_). One of them is now the leaf buffer of ``u_publisher.p5_lost``
+  (see `Clocks`_).
 * The new register is on scan chain 2, which grew from 573 to 574 flops and
   now delivers its data as shifted in (see `Scan`_).
 * Nothing changed at the ports. The clock arrivals that the hand-off SDCs add
-  to the port delays are within 0.5 ps of release 1.1's (see `Port timing`_).
+  to the port delays are within 0.1 ps of release 1.1's (see `Port timing`_).
 
 Changes in release 1.1
 ----------------------
@@ -354,7 +355,7 @@ Clock         Pin                         ``func``    ``shift``
 Both trees are built inside the block. The figures below are measured on the
 routed block of release 1.2 in ``func`` mode, from the clock pin to the clock
 pins of the registers and macros. The specification limits insertion to 350 ps
-and skew to 80 ps at the slow corner. The figures come from run 15: mean
+and skew to 80 ps at the slow corner. The figures come from run 16: mean
 insertion from the sign-off command, latest insertion and skew from the
 project's clock-tree check, which make runs at all three corners.
 
@@ -368,12 +369,12 @@ project's clock-tree check, which make runs at all three corners.
      - Skew (ps)
    * - ``clk``
      - slow (SS, 0.63 V, 100 C)
-     - 275.6
+     - 275.7
      - 326.9
      - 60.5
    * - ``clk``
      - typical (TT)
-     - 212.4
+     - 212.5
      - 258.9
      - 54.1
    * - ``clk``
@@ -385,7 +386,7 @@ project's clock-tree check, which make runs at all three corners.
      - slow (SS, 0.63 V, 100 C)
      - 143.6
      - 174.1
-     - 51.1
+     - 51.3
    * - ``reg_clk``
      - typical (TT)
      - 114.5
@@ -395,20 +396,22 @@ project's clock-tree check, which make runs at all three corners.
      - fast (FF)
      - 98.9
      - 123.5
-     - 40.0
+     - 40.1
 
 The patch of release 1.1 hangs each new and spare flop on the leaf net of its
 nearest neighbour on the same clock gate, and gives the five new flops that
 stand more than 15 um from that leaf's driver a leaf buffer of their own
 beside the driver. Against release 1.0 (326.8 ps latest arrival and 60.1 ps
 skew at SS) the tree is nearly unchanged, and release 1.2 moved only the clock
-pin of the spare flop that became ``LOST_MASK``, to the leaf of ``HOLD``. The
-worst clock-pin slew at TT is 59.4 ps, at ``u_publisher.p5_lost``, which its
-leaf buffer drives over 65 um, against the specification's 60 ps. No other
-clock pin reads over 55 ps. A spare buffer on that wire lowered the slew to
-44.6 ps but delayed the clock there by 34 ps at SS, over the insertion and skew
-limits (run 14), so release 1.2 leaves the leaf as it was. A later change must
-add no load to it.
+pin of the spare flop that became ``LOST_MASK``, to the leaf of ``HOLD``, and
+the leaf buffer of ``u_publisher.p5_lost``. In release 1.1 that register's
+own leaf buffer stood beside the gather clock's BUFx12 leaf driver, 65 um away,
+and its clock pin read 59.4 ps of slew at TT against the specification's 60
+ps. In release 1.2 the spare ``BUFx2`` of group ``publisher_0``, 18.9 um from
+the register, takes the BUFx12's leaf net and drives the register, and the old
+leaf buffer is off the tree. The clock pin reads 18.8 ps at TT, and the clock
+reaches it 10 ps earlier at SS (309.8 ps). The worst clock-pin slew at TT is
+44.7 ps, at the overflow pool's map registers, as in release 1.0 (run 16).
 
 The port budgets count from the clock as the block's registers see it. The
 top should therefore deliver ``clk`` to the flops of the parser and the trigger
@@ -515,7 +518,7 @@ reference pins in its header:
 ==============  ===============  ===============
 Clock           Late (ps)        Early (ps)
 ==============  ===============  ===============
-``clk``         300.1              251.1
+``clk``         300.7              250.8
 ``reg_clk``     151.9              130.5
 ==============  ===============  ===============
 
@@ -593,12 +596,16 @@ Spare cells
 -----------
 
 Release 1.1 carries spare cells for later changes in the metal layers alone,
-and release 1.2 used 11 of them (``eco/release_1_2_spares.txt`` names each
+and release 1.2 used 12 of them (``eco/release_1_2_spares.txt`` names each
 instance): the flop, two ``INVx2``, the ``BUFx2``, both ``AO22x1`` and two
 ``NOR2x1`` of the group ``register_port_1`` for the ``LOST_MASK`` register,
 its read path and its scan link, the ``AOI21x1`` of ``recenter_pool_2`` for
-the masking of ``lost``, and two ties of the ``REVISION`` group. 471 spare cells
-are left, among them 29 flops and the other register port group whole. The
+the masking of ``lost``, the ``BUFx2`` of ``publisher_0`` as the leaf buffer
+of ``p5_lost``, and two ties of the ``REVISION`` group. 470 spare cells are
+left, among them 29 flops and the other register port group whole. Release
+1.1's leaf buffer ``eco_clock_leaf_700``, which that spare replaced, stands
+unused with its input tied low and its output open; it is not counted as a
+spare. The
 table below gives the cells as release 1.1 placed them.
 They are placed in 30 groups among the logic of every region, and each group
 has the gates that a one-flop fix needs: the flop, an AO22 with an inverter as
@@ -635,7 +642,7 @@ its nearest register, which sits behind a clock gate. The spare flops stand
 outside the scan chains: on a chain, with the output driving the next scan
 input, the sign-off command's equivalence check left the next state of 20 of
 the 30 spare flops undecided (run 10), and outside them it decides all of them
-(runs 11, 12 and 15). The chain description ``build/eco12/scan_chains.txt`` lists them as
+(runs 11, 12, 15 and 16). The chain description ``build/eco12/scan_chains.txt`` lists them as
 ``spare`` lines, and the project's scan check requires that each has its
 output open. A metal-only change uses a group by cutting the tie from the
 inputs that it needs and wiring them and the output in the metal layers, with

@@ -27,6 +27,7 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 13      e48de3d   1.2 metal route  \+13.7    0           -17.7     0           0       35,132
 14      baca5f3   1.2 sign-off     \+13.7    0           \+5.0     0           0       35,132
 15      36fa8ff   1.2 release      \+13.7    0           \+4.1     0           0       35,132
+16      80157ab   1.2 release      \+13.7    0           \+5.0     0           0       35,132
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -44,7 +45,8 @@ leaves, threshold swaps and trimming the tree), 08 (release run of 1.0), 09
 (release 1.1 patch, first routes), 10 (release run of 1.1 that failed), 11
 (leaf buffers and spare flops outside the chains), 12 (release run of 1.1),
 13 (first metal-only pass of 1.2), 14 (the spare clock buffer at p5_lost), 15
-(release run of 1.2).
+(release run of 1.2 with release 1.1's clock at p5_lost), 16 (release run of
+1.2 with a spare leaf buffer at p5_lost).
 
 Run 09 figures come from OpenROAD's extraction of the patched routed layout
 before any repair (hold at FF). Both of its rows were built from commit 7387fc3
@@ -62,6 +64,9 @@ first metal-only pass, built from the working tree of commit e48de3d (hold at
 SS, at ``p5_lost``). Run 14 is the first complete build of release 1.2, from
 an empty ``build/`` at commit f68ecf9 and sign-off at baca5f3 (SIGNOFF PASS,
 but the project's clock-tree check failed at SS, run record 14). Run 15 is the
-release run of release 1.2 (SIGNOFF PASS and every project check, and with
-``--release``; run record 15). Their area is the finishing stage's design
+first release run of release 1.2 (SIGNOFF PASS and every project check, and
+with ``--release``; run record 15). Run 16 is the release run of release 1.2
+with the spare leaf buffer at ``p5_lost``, on the build of runs 14 and 15 with
+the metal change made anew at bed393c and sign-off at 80157ab (SIGNOFF PASS
+and every project check, and with ``--release``; run record 16). Their area is the finishing stage's design
 area, which the metal-only change leaves as release 1.1's.

@@ -12,78 +12,84 @@ the store was first planned on.
 This is release 1.2. It adds `CONTROL` bit 2 `LOST_MASK`, which holds record
 bit 11 `lost` at 0 for trigger blocks that still read bits 15:11 as reserved,
 and sets `INFO` `REVISION` to 0x12. It was made in the metal and via layers
-alone on the routed database of release 1.1, from 11 of the spare cells that
+alone on the routed database of release 1.1, from 12 of the spare cells that
 release 1.1 placed for such a change: no cell was added, removed, moved or
-resized.
+resized. One of them, a spare buffer, now drives the clock of
+`u_publisher.p5_lost` from beside it, which brought that clock pin's slew at TT
+from 59.4 to 18.8 ps.
 
-Release 1.2 is signed off. Its release run (runs/15) is `make signoff CORES=8`
-in a clean clone of commit 36fa8ff: `SIGNOFF PASS asana_book: 29 passed`, with
-every project check passing, and `signoff run --release` on the same build
-passed too. The clone's `build/` held what make had built there at the two
-commits before (run 14): releases 1.0 and 1.1 from an empty `build/` and the
-1.2 synthesis, whose inputs 36fa8ff does not change. Make reused those stages
-by content and made the 1.2 metal change, its finish and everything after
-anew. The frozen check against release 1.1 counts
-cells_resized 0, cells_moved 0 and nets_rerouted 105, and cells_added 2 and
-cells_removed 2, which are no added or removed cells: the check counts a cell
-only while one of its pins is on a net, and the change moved two `REVISION`
-bits from their own tie cells to the spare ties beside them (run record 13,
-section Frozen counts). The patch report counts 0 and 0. Releases 1.1 (commit
-f431d7c, runs/12) and 1.0 (commit 0906db1, runs/08) stay signed off as they
-were.
+Release 1.2 is signed off. Its release run (runs/16) is `make signoff CORES=8`
+in a clean clone at commit 80157ab: `SIGNOFF PASS asana_book: 29 passed`, with
+every project check passing (the spare-table check in a make call of its own on
+the same build, since make signoff ran it only from commit 95f4ac7), and `signoff run --release` on the same build
+passed too (at commit 8f6f167, which adds the run's recorded figures,
+frozen table and picture). The clone's `build/` held what make had built there from an
+empty `build/` in run 14: releases 1.0 and 1.1 and the 1.2 synthesis, whose
+inputs no later commit changes. Make reused those stages by content and made
+the 1.2 metal change (at commit bed393c, whose layout inputs 80157ab keeps),
+its finish and everything after anew. The frozen check against release 1.1
+counts cells_resized 0, cells_moved 0 and nets_rerouted 109, and cells_added 2
+and cells_removed 2, which are no added or removed cells: the check counts a
+cell only while one of its pins is on a net, and the change moved two
+`REVISION` bits from their own tie cells to the spare ties beside them (run
+record 13, section Frozen counts). The patch report counts 0 and 0, and 104
+rerouted nets, 5 retyped and 8 created (run record 16 compares the counts). Run
+15, the first release run of 1.2, signed off the same logic with the
+`p5_lost` clock of release 1.1. Releases 1.1 (commit f431d7c, runs/12) and 1.0
+(commit 0906db1, runs/08) stay signed off as they were.
 
 ## Targets and results
 
-Figures are from runs/15 (the release run of release 1.2), from the sign-off
+Figures are from runs/16 (the release run of release 1.2), from the sign-off
 command unless the run column names a project check. Those that rest on the
 SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup +13.7 ps | runs/15 |
-| Hold, every corner and mode | 0 ps | +4.1 ps at FF | runs/15 |
-| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/15 |
-| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/15 |
+| Core clock at SS, 0.63 V, 100 C | 805.66 MHz (1241.2 ps) | setup +13.7 ps | runs/16 |
+| Hold, every corner and mode | 0 ps | +5.0 ps at FF | runs/16 |
+| Throughput | one update every 2 clocks | 2.0 cycles | bench `workload`, runs/16 |
+| Latency after rebanking, no re-center or backpressure | at most 9 cycles | 6 cycles | bench, runs/16 |
 | Ingress stall of one re-center | at most 8 cycles | 6 cycles | bench, worst run |
-| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on the three releases' netlists and the databases | runs/15 |
-| Placed cells | about 50,000 | 49,636, unchanged | runs/15 |
-| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2), unchanged | runs/15 |
-| Clock skew at registers | 80 ps | 55.4 ps | runs/15 |
-| Clock insertion delay | 350 ps | 275.6 ps mean at SS | runs/15 |
-| Clock-pin slew at TT | 60 ps | 59.4 ps, at `u_publisher.p5_lost` | runs/15 |
-| Signal slew and capacitance | Liberty and SDC | met | runs/15 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | runs/15 |
-| Equivalence with the 1.2 synthesis | proved | proved: ports, outputs, registers, clocks, resets, macro inputs | runs/15 |
-| Frozen against release 1.1 | ports, pins, pin order, outline, placement, base layers, clock tree | pass: cells_added 2, cells_removed 2 (ties, see above), cells_resized 0, cells_moved 0, nets_rerouted 105 | runs/15 |
-| SLVT share | at most 25% of cells | 8.1% (4,019 of 49,636) | runs/15 |
-| Static IR drop per rail | 3% | 1.40% (9.77 mV, estimate) | runs/15 |
-| Power at the workload | | 92.3 mW, 80.3 mW of it in macros (estimate) | runs/15 |
-| Flops behind clock gates | at least 90% | 96.9% of 4,710 | own check, runs/15 |
-| Idle standard-cell power | at most 15% of full load | 5.9% (0.65 of 11.11 mW) | own check, runs/15 |
-| Spare cells | about 1% of placed cells | 11 of 482 used, 471 left in 30 groups | patch report, runs/15 |
+| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on the three releases' netlists and the databases | runs/16 |
+| Placed cells | about 50,000 | 49,636, unchanged | runs/16 |
+| Outline | 1:1.5, die at most 67,888 um2 | die 213.624 x 317.790 um (67,888 um2), unchanged | runs/16 |
+| Clock skew at registers | 80 ps | 55.4 ps | runs/16 |
+| Clock insertion delay | 350 ps | 275.7 ps mean at SS | runs/16 |
+| Clock-pin slew at TT | 60 ps | 44.7 ps worst; 18.8 ps at `u_publisher.p5_lost` (59.4 in release 1.1) | runs/16; `make report-clock-pin-slew` |
+| Signal slew and capacitance | Liberty and SDC | met | runs/16 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | runs/16 |
+| Equivalence with the 1.2 synthesis | proved | proved: ports, outputs, registers, clocks, resets, macro inputs | runs/16 |
+| Frozen against release 1.1 | ports, pins, pin order, outline, placement, base layers, clock tree | pass: cells_added 2, cells_removed 2 (ties, see above), cells_resized 0, cells_moved 0, nets_rerouted 109 | runs/16 |
+| SLVT share | at most 25% of cells | 8.1% (4,019 of 49,636) | runs/16 |
+| Static IR drop per rail | 3% | 1.40% (9.77 mV, estimate) | runs/16 |
+| Power at the workload | | 92.3 mW, 80.3 mW of it in macros (estimate) | runs/16 |
+| Flops behind clock gates | at least 90% | 96.9% of 4,710 | own check, runs/16 |
+| Idle standard-cell power | at most 15% of full load | 5.9% (0.65 of 11.11 mW) | own check, runs/16 |
+| Spare cells | about 1% of placed cells | 12 of 482 used, 470 left in 30 groups | patch report, runs/16 |
 
-Project checks of runs/15: the clock-tree check passed at SS, TT and FF in
+Project checks of runs/16: the clock-tree check passed at SS, TT and FF in
 both modes (clk latest 326.9 ps and skew 60.5 ps at SS), the scan shift
 simulation passed through all nine chains (4,681 registers, 0 mismatches,
 with the `LOST_MASK` register on chain 2 and the 29 unused spare flops
 outside the chains), the four-state simulation passed, the idle-power,
 clock-gating and SLVT-share checks passed, the spare table matched its
-generator, and the floorplan and withdrawn-shape checks passed. Run record 15
+generator, and the floorplan and withdrawn-shape checks passed. Run record 16
 gives the rest.
 
-Closed in release 1.2: review findings 2 and 3 of release 1.1 (run record 13
-and the frozen table's generator). Open, with no check failing: finding 1,
-the clock-pin slew of 59.4 ps at `u_publisher.p5_lost`, 0.6 ps inside its
-limit. Neither way that the finding named could serve: no leaf of its clock
-gate comes within 64 um of it, and a spare buffer on its 65 um leaf wire
-(run 14) cut the slew to 44.6 ps but made its clock 34 ps later at SS, over
-the insertion (353.7 ps) and skew (87.2 ps) limits. A wider wire on that net
-was not tried. `signoff/pending` is empty. Known limits, none of them a
-failing check: the margin above; the 29 unused spare flops are not on the scan
-chains, so scan does not test them until a change links one in; no bench run
-cuts a `CONTROL` write off with `reg_rst_n`.
+Closed in release 1.2: the three review findings of release 1.1. Finding 1,
+the clock-pin slew of 59.4 ps at `u_publisher.p5_lost`, is 18.8 ps: a spare
+buffer beside the register took the place of its far leaf buffer (run record
+16). Findings 2 and 3 are closed by run record 13, the patch report's split
+of rerouted, retyped and created nets (run record 16) and the frozen table's
+generator. `signoff/pending` is empty. Known limits, none of them a failing
+check: the 29 unused spare flops are not on the scan chains, so scan does not
+test them until a change links one in; no bench run cuts a `CONTROL` write off
+with `reg_rst_n`; the Murphi models were not run for release 1.2; the sign-off
+command's nets_rerouted (109) is one more than the nets that differ (108), a
+count that run record 16 explains only by inference.
 
-![Routed layout of release 1.2 (runs/15): macros, placed cells and clock nets, with the 11 spare cells that the change used ringed in white (make picture)](runs/asana_book_layout.png)
+![Routed layout of release 1.2 (runs/16): macros, placed cells and clock nets, with the 12 spare cells that the change used ringed in white (make picture)](runs/asana_book_layout.png)
 
 ## Releases
 
@@ -129,11 +135,16 @@ The spares that the change took, from the table:
 | read select | NOR2x1 | `spare_register_port_1_nor2x1_1` | register_port_1 |
 | read data bit 2 | AO22x1 | `spare_register_port_1_ao22x1_0` | register_port_1 |
 | `lost` masking | AOI21x1 | `spare_recenter_pool_2_aoi21x1_0` | recenter_pool_2 |
+| `p5_lost` leaf buffer | BUFx2 | `spare_publisher_0_bufx2_0` | publisher_0 |
 | `REVISION` bit 0 to 0 | TIELOx1 | `spare_revision_0` | revision |
 | `REVISION` bit 1 to 1 | TIEHIx1 | `spare_revision_5` | revision |
 
-By kind that is one SDFHx1, two INVx2, one BUFx2, two AO22x1, two NOR2x1, one
-AOI21x1, one TIELOx1 and one TIEHIx1, and 471 spare cells are left. The new
+By kind that is one SDFHx1, two INVx2, two BUFx2, two AO22x1, two NOR2x1, one
+AOI21x1, one TIELOx1 and one TIEHIx1, and 470 spare cells are left. The
+`p5_lost` leaf buffer takes the gather clock's leaf net from its BUFx12
+driver and drives `p5_lost`, 18.9 um away, in place of release 1.1's leaf
+buffer `eco_clock_leaf_700`, which stood 65 um from the register; that buffer
+left the tree, with its output open and its input on a spare group's tie-low. The new
 register takes the clock of `HOLD`: the leaf
 `clknet_1_1__leaf_u_reg_core_access_clk_registers_net` of the register access
 gate, which runs at reset and while a register request is being served, so it
@@ -143,8 +154,11 @@ metal, between `core_rdata[15]` and `clear`.
 `signoff/asana_book.toml` reads the 1.2 files. Its `[frozen]` table
 (`signoff/asana_book_frozen.toml`, written by `eco/frozen_list.py` from the
 patch report) starts from release 1.1's final database and keeps ports, pins,
-pin order, outline, placement, base layers and clock tree, with one
-exception: the spare flop, whose clock pin the change moved to `HOLD`'s leaf.
+pin order, outline, placement, base layers and clock tree, with four
+exceptions to the clock tree: the spare flop, whose clock pin the change moved
+to `HOLD`'s leaf; the spare buffer that became `p5_lost`'s leaf buffer;
+`p5_lost`, whose clock pin has that new driver; and `eco_clock_leaf_700`,
+which left the tree.
 
 To rebuild all three releases, make `build/` a link to an empty folder with
 about 40 GB free and run `make signoff CORES=8`. From an empty `build/` (run
@@ -219,6 +233,7 @@ rebuilds release 1.0's database exactly (`build/asana_book/final.odb`), and
 | `make eco12-metal` | the metal-only change on release 1.1's final database: spare pins reconnected, touched nets routed |
 | `make eco12-finish` | final database of release 1.2 on extracted parasitics, and its GDS |
 | `make picture` | the layout picture of the final database, with the used spare cells marked |
+| `make report-clock-pin-slew` | the slew at the registers' and macros' clock pins at TT: the five worst and `u_publisher.p5_lost` (or the pins of `REPORT_PINS`) |
 | `make views` | hand-off views of release 1.2: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | the whole build of the three releases, the sign-off command on release 1.2 and every project check |
 | `make check-floorplan`, `make check-withdrawn` | the project's floorplan and withdrawn-shape checks |
