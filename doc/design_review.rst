@@ -366,13 +366,15 @@ run 16's first sign-off call.
        release 1.2 the same rule makes the check count cells_added 2 and
        cells_removed 2 for the ``REVISION`` ties whose outputs changed, while
        placement and base layers read 0 changes. The README and the run records
-       give both counts. Release 1.2's rerouted nets differed the same way
-       (105 in the check, 113 in the patch report, run 15): the patch report
-       counted the 8 nets that the change created, which the start lacks. It
-       now gives 100 rerouted, 5 retyped (``USE SIGNAL`` to ``USE CLOCK``, same
-       wiring) and 8 created nets for run 15, and the check's 105 equals 100
-       plus 5. For run 16 the check counts 109 and the report 104 rerouted and
-       5 retyped, one net being in both.
+       give both counts. Release 1.2's rerouted nets differed too (105 in
+       the check, 113 in the patch report, run 15): the patch report counted
+       the 8 nets that the change created, which the start lacks. The report
+       now keeps rerouted, retyped (``USE SIGNAL`` to ``USE CLOCK``, same
+       wiring) and created nets apart; its script, run on run 15's layouts,
+       gives 100, 5 and 8, and the check's 105 equals 100 plus 5. For run 16
+       the check counts 109 and the report 104 rerouted and 5 retyped, one net
+       being in both, so the check appears to add the two kinds. The command
+       does not list the nets that it counts, so this rests on the counts.
      - run record 13, section Frozen counts of release 1.1; run record 16,
        section Frozen figures; ``frozen`` of runs 14, 15 and 16
    * - W3
