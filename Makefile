@@ -13,10 +13,16 @@ STAMPS := build/stamps
 # Release 1.1 is built as an ECO on release 1.0's database (eco/eco.mk), and
 # release 1.2 as a metal-only change on release 1.1's (eco/release_1_2.mk).
 # Release 1.2's database is the one that the views, checks and sign-off read.
+# rtl/ and tb/ hold release 1.2's sources. Release 1.1's are derived from them
+# by reversing eco/release_1_2.patch, and release 1.0's by reversing
+# eco/release_1_1.patch as well (eco/eco.mk).
+SOURCE_10 := build/release_1_0/source
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
 ECO12 := build/eco12
 ECO12_TABLE := eco/release_1_2_spares.txt
+ECO12_SOURCE := $(ECO12)/source
+ECO12_PATCH := eco/release_1_2.patch
 RELEASE_SOURCE := $(ECO12)/source
 FINAL := $(ECO12)
 FINAL_STAMP := $(STAMPS)/eco12_finish.sha
@@ -44,17 +50,19 @@ build/platform/asap7.manifest: $(STAMPS)/platform.sha
 platform: build/platform/asap7.manifest
 
 # Synthesis
-RTL_FILES = $(addprefix $(CURDIR)/,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' rtl/files.f 2>/dev/null))
+# Release 1.0's synthesis reads the sources derived for it.
+RTL_FILES = $(addprefix $(CURDIR)/$(SOURCE_10)/,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(SOURCE_10)/rtl/files.f 2>/dev/null))
 SYNTH_WORK := $(CURDIR)/build/synth/orfs
 SYNTH_RESULTS := $(SYNTH_WORK)/results/asap7/$(DESIGN)/base
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4
 # joins it because it has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS_SETTINGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SYNTH_WORK) \
-    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
+ORFS_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SYNTH_WORK) \
+    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' \
+    'VERILOG_FILES=$(RTL_FILES)'
 
-$(STAMPS)/synth.sha: build/platform/asap7.manifest FORCE
-	@$(call stamp,$@,rtl/files.f $(RTL_FILES) flow/config.mk build/platform/asap7.manifest,$(ORFS_SETTINGS),&& yosys -V && openroad -version)
+$(STAMPS)/synth.sha: $(SOURCE_10)/rtl/files.f build/platform/asap7.manifest FORCE
+	@$(call stamp,$@,$(SOURCE_10)/rtl/files.f $(RTL_FILES) flow/config.mk build/platform/asap7.manifest,$(ORFS_SETTINGS),&& yosys -V && openroad -version)
 
 build/synth/$(DESIGN).v: $(STAMPS)/synth.sha build/platform/asap7.manifest
 	rm -rf $(SYNTH_WORK)
@@ -93,6 +101,29 @@ check-withdrawn-selftest: build/platform/asap7.manifest
 	@cat build/checks/withdrawn_selftest.log
 	@echo "check_withdrawn fails as it should"
 
+# Input identity of releases 1.0 to 1.2
+# What their builds and sign-off read is compared, byte for byte, with the
+# manifest that scripts/release_inputs.py wrote from the commit that released
+# 1.2 (tests/cases/release_1_inputs.txt). The self-test changes one flow file
+# and then one RTL file in copies of the tree, and the check must fail on each.
+RELEASE_INPUTS := tests/cases/release_1_inputs.txt
+.PHONY: check-release-inputs check-release-inputs-selftest
+check-release-inputs:
+	python3 scripts/release_inputs.py check $(RELEASE_INPUTS)
+
+check-release-inputs-selftest:
+	@rm -rf build/checks/release_inputs && mkdir -p build/checks/release_inputs
+	@set -e; for change in flow/asana_book_func.sdc rtl/pool.sv; do \
+	    copy=build/checks/release_inputs/$$(basename $$change); mkdir -p $$copy; \
+	    tar -c --exclude=./build --exclude=./.git . | tar -x -C $$copy; \
+	    echo "// changed" >> $$copy/$$change; \
+	    if (cd $$copy && python3 scripts/release_inputs.py check $(RELEASE_INPUTS)) > $$copy.log 2>&1; then \
+	        cat $$copy.log; echo "check-release-inputs passed with $$change changed"; exit 1; fi; \
+	    grep -q "lines unmatched" $$copy.log || { cat $$copy.log; exit 1; }; \
+	    grep "differs" $$copy.log | head -3; \
+	done
+	@echo "check-release-inputs fails as it should"
+
 # Sign-off
 .PHONY: bench early signoff
 bench: eco12-source
@@ -124,7 +155,8 @@ model:
 # Landing checks
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 12
-CI_TARGETS += eco12-source check-withdrawn-selftest check-withdrawn early
+CI_TARGETS += eco12-source check-release-inputs check-release-inputs-selftest check-withdrawn-selftest \
+    check-withdrawn early
 
 .PHONY: ci ci-signoff ci-targets
 ci: $(CI_TARGETS) ci-signoff

@@ -1,25 +1,40 @@
 # Release 1.1 as an ECO on the routed database of release 1.0
 #
-# Release 1.0 is built by the stages above from rtl/ and flow/, which stay
-# as they were released. Release 1.1 is the RTL and testbench patch in eco/,
-# applied to a copy, synthesized, and patched into release 1.0's final
+# Release 1.0 is built by the stages above from flow/, which stays as it was
+# released, and from its sources, derived below. Release 1.1 is the RTL and
+# testbench patch in eco/, synthesized, and patched into release 1.0's final
 # database by eco/patch.tcl. Its repair, fill, GDS, views and checks follow.
 
 ECO_LOGS := $(ECO)/logs
 ECO_PATCH := eco/release_1_1.patch
 ECO_SCRIPTS := eco/patch.tcl eco/cones.tcl eco/spares.tcl eco/chains.tcl flow/common.tcl
 
-# Patched copy of the RTL and testbench
-$(STAMPS)/eco_source.sha: FORCE
-	@$(call stamp,$@,$(ECO_PATCH) rtl/files.f $(RTL_FILES) $(wildcard tb/*.sv))
+# Release 1.1's sources: release 1.2's with eco/release_1_2.patch reversed
+$(STAMPS)/eco_source.sha: $(STAMPS)/eco12_source.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/eco12_source.sha $(ECO12_PATCH))
 
-$(ECO_SOURCE)/rtl/files.f: $(STAMPS)/eco_source.sha
+$(ECO_SOURCE)/rtl/files.f: $(STAMPS)/eco_source.sha | $(ECO12_SOURCE)/rtl/files.f
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	cp -r $(ECO12_SOURCE)/rtl $(ECO12_SOURCE)/tb $(ECO_SOURCE)/
+	patch -R -E -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO12_PATCH)
 
 $(ECO_SOURCE)/rtl/%.sv $(ECO_SOURCE)/tb/%.sv: $(ECO_SOURCE)/rtl/files.f ;
+
+# Release 1.0's sources: release 1.1's with eco/release_1_1.patch reversed
+$(STAMPS)/source_10.sha: $(STAMPS)/eco_source.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/eco_source.sha $(ECO_PATCH))
+
+$(SOURCE_10)/rtl/files.f: $(STAMPS)/source_10.sha | $(ECO_SOURCE)/rtl/files.f
+	rm -rf $(SOURCE_10)
+	mkdir -p $(SOURCE_10)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(SOURCE_10)/
+	patch -R -E -d $(SOURCE_10) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+
+$(SOURCE_10)/rtl/%.sv $(SOURCE_10)/tb/%.sv: $(SOURCE_10)/rtl/files.f ;
+
+.PHONY: source-10
+source-10: $(SOURCE_10)/rtl/files.f
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/rtl/files.f
@@ -60,7 +75,7 @@ generic_netlist = mkdir -p $(ECO)/compare && env PLATFORM_DIR=$(PLATFORM_DIR) GE
     GENERIC_JSON=$(CURDIR)/$(2) yosys -q -l $(basename $(2)).log -c eco/generic.tcl > /dev/null
 
 $(STAMPS)/eco_compare.sha: $(ECO_SOURCE)/rtl/files.f build/platform/asap7.manifest FORCE
-	@$(call stamp,$@,rtl/files.f $(RTL_FILES) $(ECO_SOURCE)/rtl/files.f $(ECO_RTL_FILES) eco/generic.tcl eco/changed_sinks.py,,&& yosys -V)
+	@$(call stamp,$@,$(SOURCE_10)/rtl/files.f $(RTL_FILES) $(ECO_SOURCE)/rtl/files.f $(ECO_RTL_FILES) eco/generic.tcl eco/changed_sinks.py,,&& yosys -V)
 
 $(ECO)/changed_sinks.txt: $(STAMPS)/eco_compare.sha
 	$(call generic_netlist,$(RTL_FILES),$(ECO)/compare/release_1_0.json)

@@ -1,24 +1,26 @@
 # Release 1.2 as a metal-only change on the routed database of release 1.1
 #
 # Release 1.1 is built by eco/eco.mk and stays as it was released. Release
-# 1.2 is the patch eco/release_1_2.patch on a copy of release 1.1's sources.
-# Its new logic takes spare cells that release 1.1 placed, by the table in
-# eco/release_1_2_spares.txt, so no cell is added, removed or moved.
+# 1.2's sources are rtl/ and tb/, and eco/release_1_2.patch is the change
+# from release 1.1's sources to them. Its new logic takes spare cells that
+# release 1.1 placed, by the table in eco/release_1_2_spares.txt, so no cell
+# is added, removed or moved.
 
 ECO12_LOGS := $(ECO12)/logs
-ECO12_SOURCE := $(ECO12)/source
-ECO12_PATCH := eco/release_1_2.patch
 ECO12_LOGIC := eco/release_1_2_logic.txt
 
-# Patched copy of release 1.1's sources
-$(STAMPS)/eco12_source.sha: $(STAMPS)/eco_source.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/eco_source.sha $(ECO12_PATCH))
+# Release 1.2's sources are rtl/ and tb/ as committed (the bench and model are
+# locked). The copy holds the sources that a build and the sign-off read.
+ECO12_SOURCE_FILES = $(sort $(wildcard rtl/*)) $(sort $(wildcard tb/*.sv))
 
-$(ECO12_SOURCE)/rtl/files.f: $(STAMPS)/eco12_source.sha | $(ECO_SOURCE)/rtl/files.f
+$(STAMPS)/eco12_source.sha: FORCE
+	@$(call stamp,$@,$(ECO12_SOURCE_FILES))
+
+$(ECO12_SOURCE)/rtl/files.f: $(STAMPS)/eco12_source.sha
 	rm -rf $(ECO12_SOURCE)
-	mkdir -p $(ECO12_SOURCE)
-	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO12_SOURCE)/
-	patch -d $(ECO12_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO12_PATCH)
+	mkdir -p $(ECO12_SOURCE)/rtl $(ECO12_SOURCE)/tb
+	cp rtl/* $(ECO12_SOURCE)/rtl/
+	cp tb/*.sv $(ECO12_SOURCE)/tb/
 
 $(ECO12_SOURCE)/rtl/%.sv $(ECO12_SOURCE)/tb/%.sv: $(ECO12_SOURCE)/rtl/files.f ;
 

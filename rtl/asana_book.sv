@@ -155,6 +155,7 @@ module asana_book
   logic [31:0] core_rdata;
   logic [63:0] config_data;
   logic        hold;
+  logic        lost_mask;
 
   // Reset synchronizers
   reset_sync u_core_reset (
@@ -421,6 +422,9 @@ module asana_book
     .series          (s3_update.series),
     .sequence_number (s3_update.sequence_number),
     .result          (result),
+    .drop_displaced  (count_drop_displaced),
+    .drop_evicted    (count_drop_evicted != '0),
+    .lost_mask       (lost_mask),
     .candidate_index (candidate_index),
     .bank_candidate  (bank_candidate),
     .pool_entry      (pool_entry),
@@ -499,6 +503,7 @@ module asana_book
     .config_row           (update.series),
     .config_data          (config_data),
     .hold                 (hold),
+    .lost_mask            (lost_mask),
     .count_accepted       (update_taken),
     .count_record         (record_taken),
     .count_recenter       (count_recenter),

@@ -1,5 +1,6 @@
 rtl/asana_book_pkg.sv
 rtl/clock_gate.sv
+rtl/tie_cell.sv
 rtl/bit_sync.sv
 rtl/reset_sync.sv
 rtl/sram_64x256.sv

@@ -32,6 +32,9 @@ module publisher
   input  logic [6:0]                            series,
   input  logic [15:0]                           sequence_number,
   input  logic [1:0]                            result,
+  input  logic                                  drop_displaced,
+  input  logic                                  drop_evicted,
+  input  logic                                  lost_mask,
   output logic [CANDIDATES-1:0][2:0]            candidate_index,
   input  level_t [BANKS-1:0][CANDIDATES-1:0]    bank_candidate,
   input  entry_t [POOL_SLOTS-1:0]               pool_entry,
@@ -85,6 +88,7 @@ module publisher
   logic [15:0]                        p4_sequence;
   logic [1:0]                         p4_result;
   logic                               p4_recentered;
+  logic                               p4_lost;
 
   // P4
   logic [CANDIDATES-1:0][1:0]         candidate_bank;
@@ -97,6 +101,7 @@ module publisher
   // P4 to P5
   logic                               p5_valid;
   logic                               p5_evict;
+  logic                               p5_lost;
 
   // P5
   entry_t [RECORD_LEVELS-1:0]         level_out;
@@ -170,6 +175,8 @@ module publisher
     p4_sequence <= sequence_number;
     p4_result <= launch_record ? RESULT_APPLIED : result;
     p4_recentered <= launch_record;
+    // The evicted count is non-zero only in the cycle of launch_record.
+    p4_lost <= drop_evicted;
   end
 
   always_ff @(posedge clk) begin
@@ -210,6 +217,14 @@ module publisher
     .scan_en   (scan_en),
     .gated_clk (gather_clk)
   );
+
+  // The displaced count comes out of the modify stage a cycle after P3,
+  // so it joins the evicted flag here. LOST_MASK clears the flag as the
+  // record is formed, so that a record already in the record FIFO keeps
+  // the flag that it was formed with.
+  always_ff @(posedge gather_clk) begin
+    p5_lost <= (p4_lost | drop_displaced) & ~lost_mask;
+  end
 
   for (genvar q = 0; q < RECORD_LEVELS; q++) begin : fill
     logic                    shift;
@@ -255,7 +270,7 @@ module publisher
 
   // Record
   assign record_push = p5_valid & ~p5_evict;
-  assign record_data = {level_out, p4_sequence, 5'd0, p4_recentered, p4_result, p4_side, p4_series};
+  assign record_data = {level_out, p4_sequence, 4'd0, p5_lost, p4_recentered, p4_result, p4_side, p4_series};
 
   assign evict_load = p5_valid & p5_evict;
   assign evict_entry = level_out;

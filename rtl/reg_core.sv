@@ -30,6 +30,7 @@ module reg_core #(
   input  logic [6:0]  config_row,
   output logic [63:0] config_data,
   output logic        hold,
+  output logic        lost_mask,
   input  logic        count_accepted,
   input  logic        count_record,
   input  logic        count_recenter,
@@ -44,7 +45,7 @@ module reg_core #(
 );
 
   localparam int COUNTERS = 11;
-  localparam logic [31:0] INFO_VALUE = {16'd0, 8'd127, 8'(WINDOW_LEVELS)};
+  localparam logic [7:0] REVISION = 8'h12;
   localparam logic [63:0] CONFIG_RESET_ROW = 64'd8;
 
   typedef enum logic [1:0] {
@@ -77,6 +78,7 @@ module reg_core #(
   logic read_done;
   logic keep_load;
 
+  logic [7:0]  revision;
   logic [3:0]  counter_index;
   logic [6:0]  access_row;
   logic [6:0]  sweep_row;
@@ -129,11 +131,13 @@ module reg_core #(
       state    <= IDLE;
       core_ack <= 1'b0;
       clear    <= 1'b0;
-      hold     <= 1'b0;
+      hold      <= 1'b0;
+      lost_mask <= 1'b0;
     end else begin
       clear <= control_write & held_wdata[1];
       if (control_write) begin
-        hold <= held_wdata[0];
+        hold      <= held_wdata[0];
+        lost_mask <= held_wdata[2];
       end
       case (state)
         IDLE: begin
@@ -168,16 +172,26 @@ module reg_core #(
     end
   end
 
+  // Each revision bit has its own tie cell, so that a metal-only change can
+  // set any bit. A constant here would be folded into the read-data logic.
+  for (genvar b = 0; b < 8; b++) begin : revision_bit
+    tie_cell #(
+      .VALUE (REVISION[b])
+    ) u_tie (
+      .out (revision[b])
+    );
+  end
+
   // Register read data
   assign counter_index = held_addr[3:0];
 
   always_comb begin
     register_value = 32'd0;
     if (is_info) begin
-      register_value = INFO_VALUE;
+      register_value = {8'd0, revision, 8'd127, 8'(WINDOW_LEVELS)};
     end
     if (is_control) begin
-      register_value = {31'd0, hold};
+      register_value = {29'd0, lost_mask, 1'b0, hold};
     end
     if (is_counter) begin
       register_value = counter_value[counter_index];

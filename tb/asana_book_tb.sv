@@ -24,7 +24,7 @@ module asana_book_tb;
   localparam real RESET_NS = 80.0;
   localparam real REG_PERIOD_NS = 10.0;
   localparam real REG_DRIVE_NS = 2.0;
-  localparam logic [31:0] INFO_VALUE = 32'h0000_7F20;
+  localparam int FIFO_WAIT = 32;
   localparam logic [31:0] CONFIG0_RESET = 32'd8;
 
   // Ports
@@ -154,7 +154,7 @@ module asana_book_tb;
   int pending_word = 0;
   logic [31:0] pending_value = '0;
 
-  bit hold_value = 1'b0;
+  control_register control = new();
   bit hold_on = 1'b0;
   bit hold_possible = 1'b0;
 
@@ -200,10 +200,13 @@ module asana_book_tb;
     longint hold_last;
     longint show_edge;
     longint ready_low_at_show;
+    longint issue_edge;
     int row;
     int kind;
     bit seen;
     bit recentered;
+    bit lost;
+    bit masked;
   } accepted_t;
 
   accepted_t accepted[$];
@@ -214,6 +217,7 @@ module asana_book_tb;
     logic [255:0] data;
     longint accept_edge;
     longint show_edge;
+    longint take_edge;
   } outcome_t;
 
   bit collecting = 1'b0;
@@ -222,6 +226,47 @@ module asana_book_tb;
   // Back-to-back pairs on one row
   int pair_seen[3][3];
   int accepts_after_recenter = 0;
+  int displaced_pairs = 0;
+
+  // Records with lost set
+  int lost_records = 0;
+  int lost_displaced = 0;
+  int lost_recentered = 0;
+  int lost_waited = 0;
+  int recentered_whole = 0;
+  int info_reads = 0;
+
+  // LOST_MASK around CONTROL writes
+  // A write changes the mask at one clk edge after its request and before its
+  // acknowledge, both kept here as core edge numbers. A record formed at or
+  // before the request edge has the value from before the write, one formed
+  // after the acknowledge edge the new one, and one in between either. Values
+  // are kept as sets, bit v for LOST_MASK = v.
+  localparam longint OPEN_EDGE = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    longint request_edge;
+    longint acknowledge_edge;
+    bit [1:0] values_before;
+    bit [1:0] values_after;
+    bit releases;
+    bit shown_new;
+  } control_write_t;
+
+  control_write_t control_writes[$];
+  bit [1:0] mask_settled = 2'b01;
+  bit control_unsure = 1'b0;
+  logic [31:0] control_written = '0;
+  bit directed_mask = 1'b0;
+
+  // Lossy records and the LOST_MASK values they were allowed
+  int lossy_single = 0;
+  int lossy_double = 0;
+  int lossy_double_old = 0;
+  int lossy_double_new = 0;
+  int latency_masked = 0;
+  int stall_masked = 0;
+  int interval_masked = 0;
 
   // Steady phase of the workload
   bit steady = 1'b0;
@@ -425,8 +470,11 @@ module asana_book_tb;
     entry.show_edge = -1;
     entry.ready_low_at_show = 0;
     entry.row = row;
+    entry.issue_edge = edge_count;
     entry.seen = 1'b0;
     entry.recentered = 1'b0;
+    entry.lost = 1'b0;
+    entry.masked = 1'b0;
     accepted.push_back(entry);
 
     if (steady) begin
@@ -441,23 +489,155 @@ module asana_book_tb;
     end
   endfunction
 
+  // CONTROL writes as LOST_MASK sees them
+  function automatic void control_request(logic [31:0] wdata);
+    control_write_t entry;
+    entry.request_edge = edge_count;
+    entry.acknowledge_edge = OPEN_EDGE;
+    entry.values_before = mask_settled;
+    entry.values_after = wdata[2] ? 2'b10 : 2'b01;
+    entry.releases = control.hold && !control_unsure && !wdata[0];
+    entry.shown_new = 1'b0;
+    control_writes.push_back(entry);
+  endfunction
+
+  function automatic void control_acknowledge();
+    if (control_writes.size() == 0) return;
+    control_writes[control_writes.size() - 1].acknowledge_edge = edge_count;
+    mask_settled = control_writes[control_writes.size() - 1].values_after;
+  endfunction
+
+  // A write that lost its acknowledge to a register port reset may land, so
+  // both values stay possible until the next write
+  function automatic void control_abandon();
+    int last;
+    if (control_writes.size() == 0) return;
+    last = control_writes.size() - 1;
+    control_writes[last].acknowledge_edge = edge_count;
+    control_writes[last].values_after |= control_writes[last].values_before;
+    mask_settled = control_writes[last].values_after;
+  endfunction
+
+  // Cycles from the accept to the edge that forms the record. A replayed
+  // update enters the pipeline again 6 cycles after its accept, the difference
+  // between cycles 15 and 9 of a re-centering update, and an update accepted 2
+  // cycles after a re-centering one enters is replayed.
+  localparam int REISSUE_CYCLES = 6;
+
+  function automatic int formation_cycles(bit recentered, bit replayed);
+    if (replayed) return recentered ? 15 : 10;
+    return recentered ? 9 : 4;
+  endfunction
+
+  // LOST_MASK values for a record formed at edge formed, and the write whose
+  // window holds it (-1 for none)
+  function automatic bit [1:0] mask_choices(longint formed, longint accept_edge, output int index);
+    control_write_t entry;
+    index = -1;
+    for (int i = control_writes.size() - 1; i >= 0 && index < 0; i--)
+      if (control_writes[i].request_edge < formed) index = i;
+    if (index < 0) return control_writes.size() != 0 ? control_writes[0].values_before : mask_settled;
+    entry = control_writes[index];
+    if (formed > entry.acknowledge_edge) begin
+      index = -1;
+      return entry.values_after;
+    end
+
+    // Updates that a HOLD release lets in see the new value
+    if (entry.releases && accept_edge > entry.request_edge) return entry.values_after;
+    return entry.values_before | entry.values_after;
+  endfunction
+
   function automatic void on_record(logic [255:0] data);
     book_model kept[$];
     logic [255:0] want;
+    logic [255:0] candidate;
+    longint waited;
+    longint formed;
+    longint first_formed;
+    bit [1:0] choices;
+    bit [1:0] first_choices;
+    bit replayed;
+    bit matched;
+    bit new_value;
+    int index;
+    int first_index;
+    int k;
+
+    // Replay and formation edge
+    k = record_head;
+    replayed = k > 0 && accepted[k - 1].seen && accepted[k - 1].recentered &&
+               accepted[k].accept_edge - accepted[k - 1].issue_edge == 2;
+    accepted[k].issue_edge = accepted[k].accept_edge + (replayed ? REISSUE_CYCLES : 0);
+
     want = hypothesis[0].expected[0];
+    first_formed = accepted[k].accept_edge + formation_cycles(want[10], replayed);
+    first_choices = mask_choices(first_formed, accepted[k].accept_edge, first_index);
     foreach (hypothesis[i]) begin
-      if (hypothesis[i].expected[0] == data) kept.push_back(hypothesis[i]);
+      candidate = hypothesis[i].expected[0];
+      formed = accepted[k].accept_edge + formation_cycles(candidate[10], replayed);
+      choices = mask_choices(formed, accepted[k].accept_edge, index);
+      matched = (choices[0] && data == candidate) || (choices[1] && data == mask_lost(candidate, 1'b1));
+      if (matched) begin
+        if (kept.size() == 0) begin
+          want = candidate;
+          first_formed = formed;
+          first_choices = choices;
+          first_index = index;
+        end
+        kept.push_back(hypothesis[i]);
+      end
       void'(hypothesis[i].expected.pop_front());
     end
+    if (data[15:12] != 4'd0) fail($sformatf("reserved record bits 15:12 are %h", data[15:12]));
     if (kept.size() == 0) begin
-      fail($sformatf("record mismatch\n  got  %s\n  want %s", record_text(data), record_text(want)));
+      if (!first_choices[0]) want = mask_lost(want, 1'b1);
+      fail($sformatf("record mismatch%s\n  got  %s\n  want %s", data[11] != want[11] ? " in lost" : "",
+                     record_text(data), record_text(want)));
       while (hypothesis.size() > 1) void'(hypothesis.pop_back());
     end else hypothesis = kept;
+    accepted[k].masked = first_choices == 2'b10;
+
+    // LOST_MASK of a record that lost a level
+    if (kept.size() != 0 && want[11]) begin
+      if (first_choices != 2'b11) lossy_single++;
+      else begin
+        lossy_double++;
+        new_value = control_writes[first_index].values_after[1];
+        if (control_writes[first_index].values_before != 2'b11 && control_writes[first_index].values_after != 2'b11) begin
+          if (!data[11] == new_value) begin
+            lossy_double_new++;
+            control_writes[first_index].shown_new = 1'b1;
+          end else begin
+            lossy_double_old++;
+            if (control_writes[first_index].shown_new)
+              fail($sformatf("record %0d has the old LOST_MASK after an earlier record had the new one", data[31:16]));
+          end
+        end
+        $display("NOTE lost open: sequence %0d formed at accept + %0d, CONTROL request + %0d, %s, took the %s value (LOST_MASK %0d)",
+                 data[31:16], first_formed - accepted[k].accept_edge, first_formed - control_writes[first_index].request_edge,
+                 control_writes[first_index].acknowledge_edge == OPEN_EDGE ? "acknowledge still to come" :
+                 $sformatf("acknowledge - %0d", control_writes[first_index].acknowledge_edge - first_formed),
+                 !data[11] == new_value ? "new" : "old", !data[11]);
+      end
+    end
     showing = 1'b0;
     records_total++;
-    if (collecting) outcomes.push_back('{data, accepted[record_head].accept_edge, accepted[record_head].show_edge});
+    waited = edge_count - accepted[record_head].accept_edge;
+
+    // Lost tally
+    if (data[11]) begin
+      lost_records++;
+      if (data[10]) lost_recentered++;
+      else lost_displaced++;
+      if (waited >= FIFO_WAIT) lost_waited++;
+    end else if (data[10]) recentered_whole++;
+
+    if (collecting)
+      outcomes.push_back('{data, accepted[record_head].accept_edge, accepted[record_head].show_edge, edge_count});
     accepted[record_head].seen = 1'b1;
     accepted[record_head].recentered = data[10];
+    accepted[record_head].lost = data[11];
     record_head++;
   endfunction
 
@@ -490,7 +670,7 @@ module asana_book_tb;
         txn_pre_other = config_open[txn_addr - 16'h1000] ? config_other[txn_addr - 16'h1000] :
                         config_value[txn_addr - 16'h1000];
       end
-      if (txn_addr == 16'h0001) txn_pre_value = {31'd0, hold_value};
+      if (txn_addr == 16'h0001) txn_pre_value = control.read();
     end
     accepted.delete();
     record_head = 0;
@@ -510,7 +690,11 @@ module asana_book_tb;
       config_open[txn_addr - 16'h1000] = 1'b1;
     end
     pending_write = 1'b0;
-    hold_value = 1'b0;
+    control.core_reset();
+    control_unsure = 1'b0;
+    control_writes.delete();
+    mask_settled = 2'b01;
+    if (txn_active && !txn_acked && txn_we && txn_addr == 16'h0001) control_request(txn_wdata);
     hold_on = 1'b0;
     hold_possible = 1'b0;
     core_resets++;
@@ -532,6 +716,7 @@ module asana_book_tb;
           accepted[k].hold_last < accepted[k - 1].accept_edge - 4) begin
         gap = accepted[k].accept_edge - accepted[k - 1].accept_edge;
         interval_checks++;
+        if (accepted[k].masked && accepted[k - 1].masked) interval_masked++;
         if (gap != 2)
           fail($sformatf("accept interval %0d cycles with upd_valid held and no re-center (update %0d)", gap, k));
       end
@@ -544,6 +729,7 @@ module asana_book_tb;
           accepted[k + 2].hold_last < accepted[k].accept_edge - 4) begin
         stall = accepted[k + 2].accept_edge - accepted[k].accept_edge - 4;
         stall_samples++;
+        if (accepted[k].masked) stall_masked++;
         if (stall > worst_stall) worst_stall = int'(stall);
         if (stall > STALL_LIMIT) fail($sformatf("re-center stall of %0d cycles", stall));
       end
@@ -552,6 +738,7 @@ module asana_book_tb;
           accepted[k].show_edge >= 0 && accepted[k].ready_low_at_show < accepted[k].accept_edge - QUIET_EDGES) begin
         latency = accepted[k].show_edge - accepted[k].accept_edge;
         latency_samples++;
+        if (accepted[k].masked) latency_masked++;
         if (latency > worst_latency) worst_latency = int'(latency);
         if (latency > LATENCY_LIMIT) fail($sformatf("record latency of %0d cycles", latency));
       end
@@ -574,6 +761,7 @@ module asana_book_tb;
       if (accepted[k].accept_edge - accepted[k - 1].accept_edge != 2) continue;
       if (accepted[k - 1].recentered) accepts_after_recenter++;
       if (accepted[k].row != accepted[k - 1].row) continue;
+      if (accepted[k - 1].lost && !accepted[k - 1].recentered) displaced_pairs++;
       first = pair_class(accepted[k - 1].kind, accepted[k - 1].recentered);
       second = pair_class(accepted[k].kind, accepted[k].recentered);
       if (first >= 0 && second >= 0) pair_seen[first][second]++;
@@ -965,11 +1153,18 @@ module asana_book_tb;
     now = $realtime;
     reads_checked++;
     if (addr == 16'h0000) begin
-      if (value != INFO_VALUE) fail($sformatf("INFO read %08h, expected %08h", value, INFO_VALUE));
+      info_reads++;
+      if (value != info_word())
+        fail($sformatf("INFO read %08h (REVISION %02h), expected %08h", value, value[23:16], info_word()));
     end else if (addr == 16'h0001) begin
-      ok = value == {31'd0, hold_value};
+      ok = value == control.read();
+      if (!ok && control_unsure && value == {29'd0, control_written[2], 1'b0, control_written[0]}) begin
+        control.write(control_written);
+        ok = 1'b1;
+      end
       if (txn_core_reset && value == txn_pre_value) ok = 1'b1;
-      if (!ok) fail($sformatf("CONTROL read %08h, expected %08h", value, {31'd0, hold_value}));
+      if (!ok) fail($sformatf("CONTROL read %08h, expected %08h", value, control.read()));
+      else if (!txn_core_reset) control_unsure = 1'b0;
     end else if (addr >= 16'h0010 && addr <= 16'h001A) begin
       c = int'(addr) - 16'h0010;
       ok = 1'b0;
@@ -1008,7 +1203,9 @@ module asana_book_tb;
     int w;
     now = $realtime;
     if (txn_addr == 16'h0001) begin
-      hold_value = txn_wdata[0];
+      control.write(txn_wdata);
+      control_unsure = 1'b0;
+      control_acknowledge();
       if (txn_wdata[0]) hold_on = 1'b1;
       else begin
         hold_possible = 1'b0;
@@ -1042,6 +1239,11 @@ module asana_book_tb;
       w = int'(txn_addr) - 16'h1000;
       config_other[w] = txn_wdata;
       config_open[w] = 1'b1;
+    end
+    if (txn_we && txn_addr == 16'h0001) begin
+      control_abandon();
+      control_unsure = 1'b1;
+      control_written = txn_wdata;
     end
     pending_write = 1'b0;
     txn_active = 1'b0;
@@ -1083,6 +1285,7 @@ module asana_book_tb;
     txn_acked = 1'b0;
     txn_core_reset = 1'b0;
     txn_t_req = $realtime;
+    if (we && addr == 16'h0001) control_request(wdata);
     if (we && addr == 16'h0001 && !wdata[0]) hold_on = 1'b0;
 
     forever begin
@@ -1155,6 +1358,10 @@ module asana_book_tb;
   function automatic logic [15:0] config_address(int series, int word);
     return 16'h1000 + 16'(2 * series + word);
   endfunction
+
+  task automatic write_control(bit hold, bit lost_mask);
+    reg_write(16'h0001, {29'd0, lost_mask, 1'b0, hold});
+  endtask
 
   // Sequencing helpers
 
@@ -1264,12 +1471,14 @@ module asana_book_tb;
   endtask
 
   // Record as the interface gives it, levels listed as price, size, count
-  function automatic logic [255:0] spec_record(logic [127:0] word, int result, bit recentered, int levels[$]);
+  function automatic logic [255:0] spec_record(logic [127:0] word, int result, bit recentered, bit lost,
+                                               int levels[$]);
     logic [255:0] out;
     out = '0;
     out[7:0] = word[7:0];
     out[9:8] = result[1:0];
     out[10] = recentered;
+    out[11] = lost;
     out[31:16] = word[87:72];
     for (int i = 0; i < levels.size() / 3; i++) begin
       out[32 + 56 * i +: 24] = levels[3 * i][23:0];
@@ -1279,13 +1488,29 @@ module asana_book_tb;
     return out;
   endfunction
 
-  function automatic void expect_record(string name, int index, logic [127:0] word, bit recentered, int levels[$]);
+  function automatic void expect_record(string name, int index, logic [127:0] word, bit recentered, int levels[$],
+                                        bit lost = 1'b0);
     logic [255:0] want;
-    want = spec_record(word, RESULT_APPLIED, recentered, levels);
+    want = spec_record(word, RESULT_APPLIED, recentered, lost && !directed_mask, levels);
     if (index >= outcomes.size()) fail($sformatf("%s: no record %0d", name, index));
     else if (outcomes[index].data != want)
       fail($sformatf("%s: record %0d\n  got  %s\n  want %s", name, index, record_text(outcomes[index].data),
                      record_text(want)));
+  endfunction
+
+  // Result, recentered, lost and the reserved bits of one record
+  function automatic void expect_flags(string name, int index, int result, bit recentered, bit lost);
+    logic [7:0] want;
+    logic [7:0] got;
+    want = {4'd0, lost && !directed_mask, recentered, result[1:0]};
+    if (index >= outcomes.size()) begin
+      fail($sformatf("%s: no record %0d", name, index));
+      return;
+    end
+    got = outcomes[index].data[15:8];
+    if (got != want)
+      fail($sformatf("%s: record %0d has result %0d recentered %0d lost %0d rsv %h, expected %0d %0d %0d 0", name,
+                     index, got[1:0], got[2], got[3], got[7:4], result, recentered, want[3]));
   endfunction
 
   // Tests
@@ -1442,6 +1667,7 @@ module asana_book_tb;
     int top;
     ready_mode = 0;
     replay_cases();
+    recenter_loss_cases();
 
     // Headroom through the register port
     for (int s = 0; s < 16; s++) reg_write(config_address(s, 0), {random32()} & 32'hFFFF_FFE0 | headroom_list[s]);
@@ -1576,6 +1802,286 @@ module asana_book_tb;
       clear_row(98);
       clear_row(99);
     end
+
+    // Losses with LOST_MASK set, then a storm that clears it halfway
+    write_control(1'b0, 1'b1);
+    directed_mask = 1'b1;
+    recenter_loss_cases();
+    directed_mask = 1'b0;
+    use_series(0, 15);
+    set_weights(15, 10, 20, 10, 3, 3, 35, 2, 2);
+    base_low = 200;
+    base_high = 400000;
+    generate_left = 400;
+    cycles(700);
+    write_control(1'b0, 1'b0);
+    wait_sent();
+
+    // LOST_MASK writes around a lossy re-center and its replayed update
+    quiesce();
+    lost_write_sweep(1'b1, 1'b0, 28, 2);
+    lost_write_sweep(1'b1, 1'b1, 28, 2);
+  endtask
+
+  // Lost levels
+  // Cases run on series 5 (bid) and 6 (ask) with headroom 8 around a base
+  // price. The window after the first add holds the base and 23 ticks beyond it
+  // on the far side, so offsets of 24 and more from the base go to the pool, and
+  // 40 ticks on the best side make an add re-center.
+
+  function automatic int away(int side, int base, int ticks);
+    return side == 0 ? base - ticks : base + ticks;
+  endfunction
+
+  function automatic int base_price(int side);
+    return side == 0 ? 1000 : 2000;
+  endfunction
+
+  // One window level at the base and pool levels at the given offsets
+  task automatic build_side(int series, int side, int window[$], int pool[$]);
+    int base;
+    base = base_price(side);
+    clear_row(2 * series + side);
+    send(series, side, OP_ADD, base, 10, 1);
+    foreach (window[i]) send(series, side, OP_ADD, away(side, base, window[i]), 9 - i, 1);
+    foreach (pool[i]) send(series, side, OP_ADD, away(side, base, pool[i]), 6 - i, 1);
+    wait_sent();
+  endtask
+
+  // Pool full at 30, 40, 50 and 60 ticks, then adds, drops and removals in
+  // the pool, back to back
+  task automatic displacement_case(int series, int side);
+    logic [127:0] words[$];
+    int base;
+    string name;
+    name = $sformatf("displacement on side %0d", side);
+    base = base_price(side);
+    build_side(series, side, '{}, '{30, 40, 50, 60});
+    words.push_back(update(series, side, OP_ADD, away(side, base, 35), 2, 1));
+    words.push_back(update(series, side, OP_ADD, away(side, base, 70), 2, 1));
+    words.push_back(update(series, side, OP_MODIFY, away(side, base, 60), 1, 0));
+    words.push_back(update(series, side, OP_ADD, away(side, base, 25), 7, 1));
+    words.push_back(update(series, side, OP_DELETE, away(side, base, 40), 0, 0));
+    words.push_back(update(series, side, OP_ADD, away(side, base, 60), 3, 1));
+    words.push_back(update(series, side, OP_MODIFY, away(side, base, 35), -2, 0));
+    words.push_back(update(series, side, OP_ADD, away(side, base, 61), 1, 1));
+    words.push_back(update(series, side, OP_ADD, away(side, base, 59), 1, 1));
+    words.push_back(update(series, side, OP_MODIFY, away(side, base, 59), -5, 0));
+    words.push_back(update(series, side, OP_ADD, away(side, base, 24), 1, 1));
+    words.push_back(update(series, side, OP_ADD, away(side, base, 3), 1, 1));
+    play(name, words, '{0, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1});
+    expect_record(name, 0, words[0], 1'b0, '{base, 10, 1, away(side, base, 30), 6, 1, away(side, base, 35), 2, 1,
+                                             away(side, base, 40), 5, 1}, 1'b1);
+    expect_flags(name, 1, RESULT_FAR, 1'b0, 1'b0);
+    expect_flags(name, 2, RESULT_UNMATCHED, 1'b0, 1'b0);
+    expect_record(name, 3, words[3], 1'b0, '{base, 10, 1, away(side, base, 25), 7, 1, away(side, base, 30), 6, 1,
+                                             away(side, base, 35), 2, 1}, 1'b1);
+    for (int i = 4; i < 8; i++) expect_flags(name, i, RESULT_APPLIED, 1'b0, 1'b0);
+    expect_flags(name, 8, RESULT_APPLIED, 1'b0, 1'b1);
+    for (int i = 9; i < 12; i++) expect_flags(name, i, RESULT_APPLIED, 1'b0, 1'b0);
+    expect_record(name, 11, words[11], 1'b0, '{base, 10, 1, away(side, base, 3), 1, 1, away(side, base, 24), 1, 1,
+                                               away(side, base, 25), 7, 1});
+    clear_row(2 * series + side);
+  endtask
+
+  // The first update of a pair, two cycles before the second, replaces the
+  // farthest pool level. Each second update gives a different record if it
+  // sees the pool from before the first.
+  task automatic displaced_pair(int series, int side, int kind);
+    logic [127:0] words[$];
+    int base;
+    int first;
+    string name;
+    name = $sformatf("displacing pair %0d on side %0d", kind, side);
+    base = base_price(side);
+    first = kind == 3 ? 45 : 35;
+    build_side(series, side, '{}, '{30, 40, 50, 60});
+    words.push_back(update(series, side, OP_ADD, away(side, base, first), 2, 1));
+    case (kind)
+      0: words.push_back(update(series, side, OP_ADD, away(side, base, 36), 3, 1));
+      1: words.push_back(update(series, side, OP_MODIFY, away(side, base, 35), 3, 1));
+      2: words.push_back(update(series, side, OP_MODIFY, away(side, base, 60), 1, 0));
+      3: words.push_back(update(series, side, OP_ADD, away(side, base, 55), 3, 1));
+      4: words.push_back(update(series, side, OP_DELETE, away(side, base, 30), 0, 0));
+      5: words.push_back(update(series, side, OP_ADD, away(side, base, 3), 3, 1));
+      default: words.push_back(update(series, side, OP_ADD, away(side, base, -40), 3, 1));
+    endcase
+    play(name, words, '{0, 2});
+    expect_flags(name, 0, RESULT_APPLIED, 1'b0, 1'b1);
+    case (kind)
+      0: expect_record(name, 1, words[1], 1'b0, '{base, 10, 1, away(side, base, 30), 6, 1, away(side, base, 35), 2, 1,
+                                                   away(side, base, 36), 3, 1}, 1'b1);
+      1: expect_record(name, 1, words[1], 1'b0, '{base, 10, 1, away(side, base, 30), 6, 1, away(side, base, 35), 5, 2,
+                                                   away(side, base, 40), 5, 1});
+      2: expect_flags(name, 1, RESULT_UNMATCHED, 1'b0, 1'b0);
+      3: expect_flags(name, 1, RESULT_FAR, 1'b0, 1'b0);
+      4: expect_record(name, 1, words[1], 1'b0, '{base, 10, 1, away(side, base, 35), 2, 1, away(side, base, 40), 5, 1,
+                                                   away(side, base, 50), 4, 1});
+      5: expect_record(name, 1, words[1], 1'b0, '{base, 10, 1, away(side, base, 3), 3, 1, away(side, base, 30), 6, 1,
+                                                   away(side, base, 35), 2, 1});
+      default: expect_record(name, 1, words[1], 1'b1, '{away(side, base, -40), 3, 1, base, 10, 1, away(side, base, 30),
+                                                          6, 1, away(side, base, 35), 2, 1}, 1'b1);
+    endcase
+    clear_row(2 * series + side);
+  endtask
+
+  task automatic displacement_cases();
+    for (int side = 0; side < 2; side++) displacement_case(5 + side, side);
+    for (int kind = 0; kind < 7; kind++) displaced_pair(5, 0, kind);
+    for (int kind = 0; kind < 7; kind += 3) displaced_pair(6, 1, kind);
+  endtask
+
+  // Re-centers that lose levels, lose none, and fall back onto the pool
+  task automatic recenter_loss_case(int series, int side, int kind);
+    logic [127:0] words[$];
+    int base;
+    int best;
+    string name;
+    name = $sformatf("re-center %0d on side %0d", kind, side);
+    base = base_price(side);
+    best = away(side, base, -40);
+    case (kind)
+      // Seven levels spill and three are lost, then the replayed update and a
+      // displacement into the pool left by the re-center
+      0: begin
+        build_side(series, side, '{5, 10, 15, 20}, '{30, 40});
+        words.push_back(update(series, side, OP_ADD, best, 20, 2));
+        words.push_back(update(series, side, OP_MODIFY, best, 1, 0));
+        words.push_back(update(series, side, OP_ADD, away(side, base, -10), 3, 1));
+        play(name, words, '{0, 2, -1});
+        expect_record(name, 0, words[0], 1'b1, '{best, 20, 2, base, 10, 1, away(side, base, 5), 9, 1,
+                                                 away(side, base, 10), 8, 1}, 1'b1);
+        expect_record(name, 1, words[1], 1'b0, '{best, 21, 2, base, 10, 1, away(side, base, 5), 9, 1,
+                                                 away(side, base, 10), 8, 1});
+        expect_record(name, 2, words[2], 1'b0, '{best, 21, 2, away(side, base, -10), 3, 1, base, 10, 1,
+                                                 away(side, base, 5), 9, 1}, 1'b1);
+      end
+
+      // Exactly four spill and all stay
+      1: begin
+        build_side(series, side, '{5, 10}, '{30});
+        words.push_back(update(series, side, OP_ADD, best, 20, 2));
+        play(name, words, '{0});
+        expect_record(name, 0, words[0], 1'b1, '{best, 20, 2, base, 10, 1, away(side, base, 5), 9, 1,
+                                                 away(side, base, 10), 8, 1});
+      end
+
+      // Five spill and the farthest is lost
+      2: begin
+        build_side(series, side, '{5, 10}, '{30, 40});
+        words.push_back(update(series, side, OP_ADD, best, 20, 2));
+        play(name, words, '{0});
+        expect_record(name, 0, words[0], 1'b1, '{best, 20, 2, base, 10, 1, away(side, base, 5), 9, 1,
+                                                 away(side, base, 10), 8, 1}, 1'b1);
+      end
+
+      // The replayed update re-centers again and loses the farthest of the pool
+      3: begin
+        build_side(series, side, '{5, 10, 15, 20}, '{30, 40});
+        words.push_back(update(series, side, OP_ADD, best, 20, 2));
+        words.push_back(update(series, side, OP_ADD, away(side, base, -80), 5, 1));
+        play(name, words, '{0, 2});
+        expect_flags(name, 0, RESULT_APPLIED, 1'b1, 1'b1);
+        expect_record(name, 1, words[1], 1'b1, '{away(side, base, -80), 5, 1, best, 20, 2, base, 10, 1,
+                                                 away(side, base, 5), 9, 1}, 1'b1);
+      end
+
+      // A delete empties the window and the side falls back onto a full pool,
+      // then an add two cycles later takes the free slot
+      4: begin
+        build_side(series, side, '{}, '{30, 40, 50, 60});
+        words.push_back(update(series, side, OP_DELETE, base, 0, 0));
+        words.push_back(update(series, side, OP_ADD, away(side, base, 65), 2, 1));
+        play(name, words, '{0, 2});
+        expect_record(name, 0, words[0], 1'b1, '{away(side, base, 30), 6, 1, away(side, base, 40), 5, 1,
+                                                 away(side, base, 50), 4, 1, away(side, base, 60), 3, 1});
+        expect_flags(name, 1, RESULT_APPLIED, 1'b0, 1'b0);
+      end
+
+      // A modify below zero empties the window and the side falls back
+      default: begin
+        build_side(series, side, '{}, '{30, 40});
+        words.push_back(update(series, side, OP_MODIFY, base, -11, 0));
+        play(name, words, '{0});
+        expect_record(name, 0, words[0], 1'b1, '{away(side, base, 30), 6, 1, away(side, base, 40), 5, 1});
+      end
+    endcase
+    clear_row(2 * series + side);
+  endtask
+
+  task automatic recenter_loss_cases();
+    for (int side = 0; side < 2; side++)
+      for (int kind = 0; kind < 6; kind++) recenter_loss_case(5 + side, side, kind);
+  endtask
+
+  // Re-centers that lose levels with rec_ready low. Four updates fill the
+  // record FIFO and wait there well past the latency bound.
+  task automatic held_loss_case(int series, int side);
+    logic [127:0] words[$];
+    int base;
+    int best;
+    int taken;
+    int first;
+    bit flags[4][2];
+    string name;
+    name = $sformatf("losses behind rec_ready low on side %0d", side);
+    base = base_price(side);
+    best = away(side, base, -40);
+    build_side(series, side, '{5, 10, 15, 20}, '{30, 40});
+    if (side == 0) begin
+      words.push_back(update(series, side, OP_MODIFY, away(side, base, 5), 1, 0));
+      words.push_back(update(series, side, OP_ADD, best, 20, 2));
+      words.push_back(update(series, side, OP_ADD, away(side, base, -80), 5, 1));
+      words.push_back(update(series, side, OP_MODIFY, away(side, base, -80), 1, 0));
+      flags = '{'{0, 0}, '{1, 1}, '{1, 1}, '{0, 0}};
+    end else begin
+      words.push_back(update(series, side, OP_ADD, best, 20, 2));
+      words.push_back(update(series, side, OP_MODIFY, away(side, base, 5), 1, 0));
+      words.push_back(update(series, side, OP_ADD, away(side, base, -10), 3, 1));
+      words.push_back(update(series, side, OP_DELETE, best, 0, 0));
+      flags = '{'{1, 1}, '{0, 0}, '{0, 1}, '{1, 0}};
+    end
+    case_begin();
+    ready_mode = 2;
+    cycles(2);
+    foreach (words[i]) update_queue.push_back(words[i]);
+    taken = 0;
+    repeat (150) begin
+      @(core_sampled);
+      if (accept_fired) taken++;
+    end
+    if (taken != 4) fail($sformatf("%s: %0d updates taken with rec_ready low, expected 4", name, taken));
+    ready_mode = 0;
+    case_end();
+    if (outcomes.size() != 4) fail($sformatf("%s: %0d records for 4 updates", name, outcomes.size()));
+    first = side == 0 ? 1 : 0;
+    if (outcomes.size() == 4 && outcomes[first + 1].accept_edge - outcomes[first].accept_edge != 2)
+      fail($sformatf("%s: update %0d taken %0d cycles after the re-center, so it was not replayed", name, first + 1,
+                     outcomes[first + 1].accept_edge - outcomes[first].accept_edge));
+    foreach (flags[i]) begin
+      expect_flags(name, i, RESULT_APPLIED, flags[i][0], flags[i][1]);
+      if (i < outcomes.size() && outcomes[i].take_edge - outcomes[i].accept_edge < 100)
+        fail($sformatf("%s: record %0d taken %0d cycles after its accept, before rec_ready rose", name, i,
+                       outcomes[i].take_edge - outcomes[i].accept_edge));
+    end
+    if (side == 0)
+      expect_record(name, 2, words[2], 1'b1, '{away(side, base, -80), 5, 1, best, 20, 2, base, 10, 1,
+                                               away(side, base, 5), 10, 1}, 1'b1);
+    else
+      expect_record(name, 3, words[3], 1'b1, '{away(side, base, -10), 3, 1, base, 10, 1, away(side, base, 5), 10, 1,
+                                               away(side, base, 10), 8, 1});
+    clear_row(2 * series + side);
+  endtask
+
+  // INFO with every bit, before and after a write to it
+  task automatic info_case();
+    logic [31:0] seen;
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_access(1'b0, 16'h0000, '0, seen);
+      if (seen[23:16] != REVISION) fail($sformatf("INFO REVISION %02h, expected %02h", seen[23:16], REVISION));
+      if (seen != info_word()) fail($sformatf("INFO %08h, expected %08h", seen, info_word()));
+      reg_write(16'h0000, ~info_word());
+    end
   endtask
 
   // Pool on every row. Row r holds one window level and r mod 5 pool levels, so
@@ -1630,6 +2136,7 @@ module asana_book_tb;
   // Pool full, displacement, drops, recall, pool modify and delete
   task automatic test_pool();
     ready_mode = 0;
+    displacement_cases();
     reg_write(config_address(11, 0), 32'd31);
 
     // Bid side
@@ -1696,6 +2203,19 @@ module asana_book_tb;
     base_low = 24'hF0_0000;
     base_high = 24'hF0_4000;
     generate_left = 600;
+    wait_sent();
+
+    // Displacements and pool traffic with LOST_MASK set, cleared halfway
+    write_control(1'b0, 1'b1);
+    directed_mask = 1'b1;
+    displacement_cases();
+    directed_mask = 1'b0;
+    use_series(10, 13);
+    base_low = 1000;
+    base_high = 3000;
+    generate_left = 400;
+    cycles(500);
+    write_control(1'b0, 1'b0);
     wait_sent();
   endtask
 
@@ -1867,12 +2387,98 @@ module asana_book_tb;
     clear_row(10);
   endtask
 
+  // A record that lost a level waits in the FIFO while a write changes
+  // LOST_MASK, and leaves with the value it was formed with
+  task automatic waiting_lost_case(bit first_mask);
+    logic [127:0] word;
+    longint written;
+    string name;
+    name = $sformatf("lost record waiting through a LOST_MASK write from %0d", first_mask);
+    write_control(1'b0, first_mask);
+    build_side(5, 0, '{}, '{30, 40, 50, 60});
+    word = update(5, 0, OP_ADD, away(0, base_price(0), 35), 2, 1);
+    case_begin();
+    ready_mode = 2;
+    update_queue.push_back(word);
+    cycles(40);
+    write_control(1'b0, !first_mask);
+    written = edge_count;
+    cycles(20);
+    ready_mode = 0;
+    case_end();
+    if (outcomes.size() != 1) fail($sformatf("%s: %0d records for 1 update", name, outcomes.size()));
+    else if (outcomes[0].take_edge <= written) fail($sformatf("%s: record taken before the write ended", name));
+    expect_record(name, 0, word, 1'b0, '{base_price(0), 10, 1, away(0, base_price(0), 30), 6, 1,
+                                          away(0, base_price(0), 35), 2, 1, away(0, base_price(0), 40), 5, 1},
+                  !first_mask);
+    clear_row(10);
+  endtask
+
+  // A LOST_MASK write meets the formation of a record that loses a level. The
+  // first update is offered so that its record forms from 8 cycles before to
+  // 8 + step * trials cycles after the request edge, which puts it before the
+  // request, between request and acknowledge (about 40 cycles), and after the
+  // acknowledge. It is a displacing add, or an add that re-centers and loses
+  // three levels with a displacing add replayed behind it.
+  localparam int SWEEP_LEAD = 34;
+
+  task automatic lost_write_sweep(bit recentering, bit ready_low, int trials, int step);
+    logic [127:0] words[$];
+    longint start;
+    longint taken;
+    int base;
+    int formed;
+    bit next_mask;
+    base = base_price(0);
+    formed = formation_cycles(recentering, 1'b0);
+    if (!recentering) build_side(5, 0, '{}, '{30, 40, 50, 60});
+    for (int trial = 0; trial < trials; trial++) begin
+      words.delete();
+      if (recentering) begin
+        build_side(5, 0, '{5, 10, 15, 20}, '{30, 40});
+        words.push_back(update(5, 0, OP_ADD, away(0, base, -40), 20, 2));
+        words.push_back(update(5, 0, OP_ADD, away(0, base, -1), 3, 1));
+      end else begin
+        words.push_back(update(5, 0, OP_ADD, away(0, base, 35), 2, 1));
+      end
+      wait_drained();
+      next_mask = !control.lost_mask;
+      @(reg_sampled);
+      start = edge_count;
+      if (ready_low) ready_mode = 2;
+
+      // The write's request rises 4 reg_clk cycles and REG_DRIVE_NS after start
+      fork
+        begin
+          repeat (3) @(reg_sampled);
+          write_control(1'b0, next_mask);
+        end
+        begin
+          offer_at(words[0], start + SWEEP_LEAD - 8 - formed + step * trial, taken);
+          if (recentering) update_queue.push_back(words[1]);
+        end
+      join
+      cycles(20);
+      ready_mode = 0;
+      wait_drained();
+
+      // Pool back to four levels
+      if (!recentering) begin
+        send(5, 0, OP_DELETE, away(0, base, 35), 0, 0);
+        send(5, 0, OP_ADD, away(0, base, 60), 3, 1);
+        wait_sent();
+      end
+    end
+    clear_row(10);
+  endtask
+
   // Record backpressure: FIFO full, ingress stops, idle, drain
   task automatic test_backpressure();
     int quiet;
     int waited;
     int earlier;
     fifo_case();
+    for (int side = 0; side < 2; side++) held_loss_case(5 + side, side);
     use_series(30, 37);
     set_weights(25, 20, 10, 10, 5, 5, 10, 5, 3);
     ready_mode = 0;
@@ -1922,6 +2528,48 @@ module asana_book_tb;
     wait_sent();
     gap_high = 0;
     ready_mode = 0;
+
+    // LOST_MASK writes around lossy records
+    quiesce();
+    for (int first_mask = 0; first_mask < 2; first_mask++) waiting_lost_case(first_mask);
+    lost_write_sweep(1'b0, 1'b0, 56, 1);
+    lost_write_sweep(1'b0, 1'b1, 56, 1);
+
+    // Traffic with LOST_MASK set
+    write_control(1'b0, 1'b1);
+    use_series(30, 37);
+    generate_left = 150;
+    wait_sent();
+    write_control(1'b0, 1'b0);
+  endtask
+
+  // Four displacing adds wait behind HOLD. One write clears HOLD and changes
+  // LOST_MASK at the same edge, so every released record has the new value.
+  task automatic release_case(bit lost_mask);
+    logic [127:0] words[$];
+    int base;
+    int earlier;
+    string name;
+    name = $sformatf("release into LOST_MASK %0d", lost_mask);
+    base = base_price(0);
+    build_side(5, 0, '{}, '{30, 40, 50, 60});
+    case_begin();
+    write_control(1'b1, !lost_mask);
+    words.push_back(update(5, 0, OP_ADD, away(0, base, 35), 2, 1));
+    words.push_back(update(5, 0, OP_ADD, away(0, base, 36), 2, 1));
+    words.push_back(update(5, 0, OP_ADD, away(0, base, 37), 2, 1));
+    words.push_back(update(5, 0, OP_ADD, away(0, base, 33), 2, 1));
+    foreach (words[i]) update_queue.push_back(words[i]);
+    earlier = accepted.size();
+    cycles(60);
+    if (accepted.size() != earlier) fail($sformatf("%s: an update was taken while HOLD was set", name));
+    write_control(1'b0, lost_mask);
+    case_end();
+    if (outcomes.size() != 4) fail($sformatf("%s: %0d records for 4 updates", name, outcomes.size()));
+    directed_mask = lost_mask;
+    foreach (words[i]) expect_flags(name, i, RESULT_APPLIED, 1'b0, 1'b1);
+    directed_mask = 1'b0;
+    clear_row(10);
   endtask
 
   // Register map, HOLD, CLEAR, counters and configuration words
@@ -1932,11 +2580,12 @@ module asana_book_tb;
                               16'h4000, 16'h4001, 16'h4010, 16'h5000, 16'h5001, 16'h8000, 16'h8001, 16'h8010,
                               16'h9000, 16'h9001, 16'hC000, 16'hF000, 16'hFFFF, 16'h0401, 16'h0411, 16'h1180};
     int series_list[8] = '{0, 1, 2, 3, 63, 64, 126, 127};
+    bit [1:0] control_walk[13] = '{0, 1, 0, 2, 0, 3, 1, 2, 1, 3, 2, 3, 0};
     int earlier;
     ready_mode = 0;
 
     // Identity and reset values
-    reg_peek(16'h0000);
+    info_case();
     reg_peek(16'h0001);
     read_counters();
     reg_peek(config_address(0, 0));
@@ -2065,6 +2714,24 @@ module asana_book_tb;
       clear_row(19);
     end
     $display("NOTE %0d headroom hypotheses open at the end", hypothesis.size());
+
+    // CONTROL read back after each of the twelve changes among the four
+    // values of HOLD (bit 0 here) and LOST_MASK (bit 1), with updates offered
+    use_series(0, 7);
+    set_weights(20, 15, 10, 10, 5, 5, 15, 10, 10);
+    generate_left = 100000;
+    foreach (control_walk[i]) begin
+      write_control(control_walk[i][0], control_walk[i][1]);
+      cycles(pick(0, 60));
+      reg_peek(16'h0001);
+    end
+    generate_left = 0;
+    quiesce();
+
+    // HOLD and LOST_MASK changed by one write while updates wait
+    release_case(1'b1);
+    release_case(1'b0);
+    reg_peek(16'h0001);
   endtask
 
   // Core reset alone
@@ -2148,8 +2815,8 @@ module asana_book_tb;
     generate_left = 200;
     wait_sent();
 
-    // HOLD goes with a core reset
-    reg_write(16'h0001, 32'h0000_0001);
+    // HOLD and LOST_MASK go with a core reset, and a displacement then sets lost
+    write_control(1'b1, 1'b1);
     generate_left = 100000;
     cycles(100);
     generate_left = 0;
@@ -2157,6 +2824,7 @@ module asana_book_tb;
     core_reset_pulse(RESET_NS);
     wait_open();
     reg_peek(16'h0001);
+    displacement_case(5, 0);
     generate_left = 100;
     wait_sent();
     slow_host_resets();
@@ -2280,16 +2948,21 @@ module asana_book_tb;
     end
     for (int s = 60; s < 72; s++) reg_peek(config_address(s, 0));
 
-    // HOLD stays through a register port reset
-    reg_write(16'h0001, 32'h0000_0001);
+    // HOLD and LOST_MASK stay through a register port reset
+    write_control(1'b1, 1'b1);
     cycles(50);
     align_reg(4.1);
     reg_reset_pulse(RESET_NS);
     cycles(150);
     reg_peek(16'h0001);
-    reg_write(16'h0001, 32'h0000_0000);
+    write_control(1'b0, 1'b1);
     cycles(100);
     generate_left = 0;
+    quiesce();
+    directed_mask = 1'b1;
+    displacement_case(5, 0);
+    directed_mask = 1'b0;
+    write_control(1'b0, 1'b0);
     word_write_resets();
     held_request_resets();
   endtask
@@ -2432,7 +3105,7 @@ module asana_book_tb;
 
   task automatic random_registers();
     while (registers_running && errors == 0) begin
-      case (pick(0, 9))
+      case (pick(0, 10))
         0, 1: reg_peek(16'h0010 + 16'(pick(0, COUNTERS - 1)));
         2: reg_peek(config_address(current_series, pick(0, 1)));
         3: reg_write(config_address(current_series, 1), random32());
@@ -2445,6 +3118,7 @@ module asana_book_tb;
         6: reg_peek(config_address(pick(0, 127), pick(0, 1)));
         7: reg_peek(pick(0, 1) == 0 ? 16'h0000 : 16'h0001);
         8: reg_peek(16'(pick(0, 65535)) | 16'h2000);
+        9: write_control(1'b0, chance(50));
         default: begin
           ready_percent = pick(40, 100);
           cycles(pick(10, 200));
@@ -2525,6 +3199,15 @@ module asana_book_tb;
     registers_running = 1'b0;
     wait_sent();
     while (host_busy) @(reg_sampled);
+
+    // Closing stretch with LOST_MASK set and rec_ready high
+    write_control(1'b0, 1'b1);
+    ready_mode = 0;
+    gap_high = 0;
+    burst_length = 0;
+    generate_left = 150;
+    wait_sent();
+    write_control(1'b0, 1'b0);
     full_range = 1'b0;
   endtask
 
@@ -2540,10 +3223,34 @@ module asana_book_tb;
     wait_sent();
     quiesce();
     read_counters();
+    reg_peek(16'h0000);
     reg_peek(16'h0001);
     evaluate_timing();
     $display("FIGURE latency_cycles %0d", worst_latency);
     $display("FIGURE recenter_stall_cycles %0d", worst_stall);
+    $display("NOTE %0d records with lost set: %0d at a displacement, %0d at a re-center, %0d taken %0d cycles or more after the accept",
+             lost_records, lost_displaced, lost_recentered, lost_waited, FIFO_WAIT);
+    $display("NOTE %0d re-centers lost nothing, %0d back-to-back pairs led by a displacement", recentered_whole,
+             displaced_pairs);
+    $display("NOTE LOST_MASK: %0d records that lost a level had one value allowed, %0d had both (%0d took the old value, %0d the new)",
+             lossy_single, lossy_double, lossy_double_old, lossy_double_new);
+    $display("NOTE LOST_MASK set for %0d of %0d latency samples, %0d of %0d intervals, %0d of %0d re-center stalls",
+             latency_masked, latency_samples, interval_masked, interval_checks, stall_masked, stall_samples);
+
+    // Each directed run must have made its own case
+    case (test_name)
+      "pool": if (lost_displaced == 0 || displaced_pairs == 0) fail("no displacement, or no pair led by one");
+      "recenter": if (lost_recentered == 0 || recentered_whole == 0) fail("no re-center with and without a loss");
+      "backpressure": if (lost_waited == 0) fail("no record with lost set waited in the FIFO");
+      "registers": if (info_reads == 0) fail("INFO was never read");
+      "random": if (lost_displaced == 0 || lost_recentered == 0) fail("lost was never set by both causes");
+      default: ;
+    endcase
+    if (test_name inside {"recenter", "pool", "backpressure", "random"} &&
+        (latency_masked == 0 || interval_masked == 0 || stall_masked == 0))
+      fail("a latency, interval or stall figure was never sampled with LOST_MASK set");
+    if (test_name == "backpressure" && (lossy_double_old == 0 || lossy_double_new == 0))
+      fail("no record that lost a level took each value of LOST_MASK at a write");
     $display("NOTE %0d updates, %0d records, %0d core resets, %0d headroom branches, %0d register reads",
              accepted_total, records_total, core_resets - 1, branches, reads_checked);
     $display("NOTE %0d updates judged for latency, %0d re-center stalls, %0d intervals, end at %0.0f ns",

@@ -11,6 +11,8 @@ package book_model_pkg;
   localparam int SIZE_MAX = (1 << 24) - 1;
   localparam int COUNT_MAX = 255;
   localparam int ANCHOR_MAX = (1 << 24) - WINDOW;
+  localparam int SERIES = 128;
+  localparam logic [7:0] REVISION = 8'h12;
 
   // Counter numbers follow the register map from 0x0010
   localparam int CNT_ACCEPTED = 0;
@@ -66,10 +68,49 @@ package book_model_pkg;
     return word;
   endfunction
 
+  // INFO register
+  function automatic logic [31:0] info_word();
+    return {8'd0, REVISION, 8'(SERIES - 1), 8'(WINDOW)};
+  endfunction
+
+  // Record as it leaves the block when LOST_MASK was set at its formation
+  function automatic logic [255:0] mask_lost(logic [255:0] word, bit lost_mask);
+    logic [255:0] out;
+    out = word;
+    if (lost_mask) out[11] = 1'b0;
+    return out;
+  endfunction
+
+  // CONTROL register
+  // A core reset clears it and a register port reset leaves it alone. CLEAR
+  // acts at the write and reads 0.
+  class control_register;
+    bit hold;
+    bit lost_mask;
+
+    function new();
+      core_reset();
+    endfunction
+
+    function void core_reset();
+      hold = 1'b0;
+      lost_mask = 1'b0;
+    endfunction
+
+    function void write(logic [31:0] value);
+      hold = value[0];
+      lost_mask = value[2];
+    endfunction
+
+    function logic [31:0] read();
+      return {29'd0, lost_mask, 1'b0, hold};
+    endfunction
+  endclass
+
   function automatic string record_text(logic [255:0] word);
     string text;
-    text = $sformatf("series %0d side %0d result %0d recentered %0d rsv %0h seq %0d |", word[6:0], word[7],
-                     word[9:8], word[10], word[15:11], word[31:16]);
+    text = $sformatf("series %0d side %0d result %0d recentered %0d lost %0d rsv %0h seq %0d |", word[6:0], word[7],
+                     word[9:8], word[10], word[11], word[15:12], word[31:16]);
     for (int i = 0; i < 4; i++) begin
       text = {text, $sformatf(" %0d:%0d:%0d", word[32 + 56 * i +: 24], word[56 + 56 * i +: 24],
                               word[80 + 56 * i +: 8])};
@@ -173,6 +214,7 @@ package book_model_pkg;
 
     // Outcome of the last update
     bit last_recentered;
+    bit last_lost;
     int delta[COUNTERS];
 
     function new(realtime at = 0.0);
@@ -340,7 +382,7 @@ package book_model_pkg;
       return level;
     endfunction
 
-    function logic [255:0] record(logic [127:0] word, int result, bit recentered);
+    function logic [255:0] record(logic [127:0] word, int result, bit recentered, bit lost);
       logic [255:0] out;
       level_queue_t levels;
       level_queue_t spare;
@@ -351,6 +393,7 @@ package book_model_pkg;
       out[7] = word[7];
       out[9:8] = result[1:0];
       out[10] = recentered;
+      out[11] = lost;
       out[31:16] = word[87:72];
       levels = best_first(row[0], window_of(row));
       spare = best_first(row[0], pool_of(row));
@@ -406,7 +449,8 @@ package book_model_pkg;
       return CLASS_POOL;
     endfunction
 
-    // One update; the record goes on the expected queue
+    // One update; the record goes on the expected queue with lost as formed
+    // while LOST_MASK is clear
     function logic [255:0] apply(logic [127:0] word, int headroom, realtime at);
       int row;
       int op;
@@ -415,6 +459,7 @@ package book_model_pkg;
       int count_delta;
       int result;
       bit recentered;
+      bit lost;
       int index;
       level_t changed;
       level_queue_t window;
@@ -496,9 +541,13 @@ package book_model_pkg;
       endcase
 
       check_row(row);
+
+      // A displaced pool level or a level dropped at the re-center is lost
+      lost = delta[CNT_DISPLACED] != 0 || delta[CNT_EVICTED] != 0;
       last_recentered = recentered;
+      last_lost = lost;
       for (int c = CNT_RECENTERS; c < COUNTERS; c++) counts.add(c, at, delta[c]);
-      out = record(word, result, recentered);
+      out = record(word, result, recentered, lost);
       expected.push_back(out);
       return out;
     endfunction

@@ -82,7 +82,7 @@ the clock-pin slew of 59.4 ps at `u_publisher.p5_lost`, is 18.8 ps: a spare
 buffer beside the register took the place of its far leaf buffer (run record
 16). Findings 2 and 3 are closed by run record 13, the patch report's split
 of rerouted, retyped and created nets (run record 16) and the frozen table's
-generator. `signoff/pending` is empty. Known limits, none of them a failing
+generator. The open-items list, now `tb/pending`, is empty. Known limits, none of them a failing
 check: the 29 unused spare flops are not on the scan chains, so scan does not
 test them until a change links one in; no bench run cuts a `CONTROL` write off
 with `reg_rst_n`; the Murphi models were not run for release 1.2; the sign-off
