@@ -13,12 +13,16 @@ released 1.2:
   - the source trees of the three releases as make writes them
     (build/release_1_0/source, build/eco/source, build/eco12/source; at the
     release commit release 1.0 read rtl/ and tb/ directly);
+  - release 1.2's rows of the sign-off record runs/signoff.csv, which its
+    sign-off compares its figures with (release 2.0 records under its own name);
   - the settings that make passes to the flow and to the checks (the
     *_SETTINGS variables and the synthesis don't-use list), with the tree's
     own path written as <root>.
 
-The make files Makefile, eco/eco.mk and eco/release_1_2.mk are not compared
-as files: they change where the sources are derived. Their settings are.
+The make files are not compared as files: the top Makefile now chooses a
+release, the base grade's former top Makefile is eco/release_1.mk, and
+eco/eco.mk and eco/release_1_2.mk derive the sources. Their settings are
+compared, read with RELEASE=1.2.
 Release 1.0's synthesis now names its source files on make's command line
 (VERILOG_FILES); the check takes that item out of the setting and requires
 it to list release 1.0's derived tree in the order of its files.f, which is
@@ -77,7 +81,11 @@ def sha256(path):
 
 
 def make(root, args):
-    result = subprocess.run(["make", "-s", "--no-print-directory", "-C", root] + args,
+    # RELEASE=1.2 selects the base grade's make files; the release commit ignores it.
+    # The checks' database is the first one that the build holds, so it is fixed
+    # here to keep the settings apart from the state of the build.
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-C", root, "RELEASE=1.2",
+                             "CHECK_DATABASE=CHECK_DATABASE"] + args,
                             capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"make {' '.join(args)} failed in {root}:\n{result.stdout}{result.stderr}")
@@ -152,6 +160,14 @@ def manifest_lines(root, old):
         make(root, NEW_TARGETS)
         for label, folder in NEW_TREES.items():
             lines += tree_lines(label, os.path.join(root, folder))
+    record = os.path.join(root, "runs/signoff.csv")
+    if not os.path.isfile(record):
+        fail(f"missing {record}")
+    with open(record) as handle:
+        rows = [line.rstrip("\n") for line in handle if line.startswith("asana_book,")]
+    if not rows:
+        fail(f"no asana_book rows in {record}")
+    lines += [f"record {row}" for row in rows]
     for name in SETTINGS:
         value = setting(root, name)
         if name == "ORFS_SETTINGS":
@@ -197,11 +213,12 @@ def check(manifest):
         print(f"differs or missing: {line[:200]}")
     for line in extra:
         print(f"differs or new:     {line[:200]}")
-    kinds = {k: sum(1 for line in want if line.startswith(k + " ")) for k in ("file", "source", "setting")}
+    kinds = {k: sum(1 for line in want if line.startswith(k + " ")) for k in ("file", "source", "record", "setting")}
     if missing or extra:
         fail(f"{len(missing)} manifest lines unmatched, {len(extra)} lines of this tree unmatched")
     print(f"release_inputs: identical to the manifest: {kinds['file']} files, "
-          f"{kinds['source']} source files in three trees, {kinds['setting']} settings")
+          f"{kinds['source']} source files in three trees, {kinds['record']} record rows, "
+          f"{kinds['setting']} settings")
 
 
 def main(argv):
