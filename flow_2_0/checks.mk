@@ -9,7 +9,7 @@ VERILATOR_CELLS := $(CHECKS)/cells/verilator_cells.v
 
 # The newest database of the flow. Wildcards are read when make starts, so
 # after a rebuild the checks run in a new make, or with CHECK_DATABASE set.
-FLOW_DATABASES := final.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 3_3_scan.odb 3_place.odb 3_2_place_dp.odb
+FLOW_DATABASES := final.odb 5_2_route.odb 5_1_grt.odb 4_1_spares.odb 4_cts.odb 3_3_scan.odb 3_place.odb 3_2_place_dp.odb
 CHECK_DATABASE ?= $(firstword $(wildcard $(FINAL)/final.odb $(addprefix $(LAYOUT)/,$(FLOW_DATABASES))) $(BUILD20)/synth/$(DESIGN).odb)
 
 # $(call check_log,LOG) shows the tail of a failed tool run

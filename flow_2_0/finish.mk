@@ -11,8 +11,11 @@ $(STAMPS)/scan.sha: $(STAMPS)/place.sha FORCE
 $(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/scan.sha flow_2_0/cts.tcl flow_2_0/clock.tcl)
 
-$(STAMPS)/balance.sha: $(STAMPS)/cts.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/cts.sha flow_2_0/route.tcl flow_2_0/clock.tcl)
+$(STAMPS)/spares.sha: $(STAMPS)/cts.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/cts.sha flow_2_0/spares.tcl)
+
+$(STAMPS)/balance.sha: $(STAMPS)/spares.sha FORCE
+	@$(call stamp,$@,$(STAMPS)/spares.sha flow_2_0/route.tcl flow_2_0/clock.tcl)
 
 $(STAMPS)/grt.sha: $(STAMPS)/balance.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/balance.sha flow_2_0/route.tcl flow_2_0/clock.tcl)
@@ -42,7 +45,10 @@ $(LAYOUT)/3_3_scan.odb: $(STAMPS)/scan.sha | $(LAYOUT)/3_place.odb
 	$(call layout_run,flow_2_0/scan.tcl,3_3_scan)
 	grep -E "^Scan chain|^worst slack|^tns" $(LAYOUT_LOGS)/3_3_scan.log
 
-$(LAYOUT)/scan_chains.txt $(LAYOUT)/3_3_scan.v: $(LAYOUT)/3_3_scan.odb ;
+$(LAYOUT)/3_3_scan.v: $(LAYOUT)/3_3_scan.odb ;
+
+# The spare stage adds its flops to the scan description.
+$(LAYOUT)/scan_chains.txt: $(LAYOUT)/4_1_spares.odb ;
 
 $(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sha | $(LAYOUT)/3_3_scan.odb
 	$(call layout_run,flow_2_0/cts.tcl,4_cts)
@@ -53,7 +59,17 @@ $(LAYOUT)/5_0_balance.odb $(LAYOUT)/5_1_grt.odb $(LAYOUT)/5_2_route.odb: OPENROA
 
 # The tree is balanced again on global-route parasitics, then repaired from
 # a fresh global route.
-$(LAYOUT)/5_0_balance.odb: $(STAMPS)/balance.sha | $(LAYOUT)/4_cts.odb
+# Spare cells beside the logic of each region, tied and outside the chains.
+# They join after the tree, so that the tree builder clusters the sinks as
+# without them (before it, one added flop left a register on a branch net and
+# 86 ps of skew), and each spare flop hangs on its nearest register's leaf net.
+$(LAYOUT)/4_1_spares.odb: $(STAMPS)/spares.sha | $(LAYOUT)/4_cts.odb
+	$(call layout_run,flow_2_0/spares.tcl,4_1_spares)
+	grep -E "^Spares|^worst slack|^tns" $(LAYOUT_LOGS)/4_1_spares.log
+
+$(LAYOUT)/spare_map.txt: $(LAYOUT)/4_1_spares.odb ;
+
+$(LAYOUT)/5_0_balance.odb: $(STAMPS)/balance.sha | $(LAYOUT)/4_1_spares.odb
 	$(call layout_run,flow_2_0/route.tcl,5_0_balance,ROUTE_PART=balance)
 	grep -E "^Step|^Clock|^  (clk|reg_clk) " $(LAYOUT_LOGS)/5_0_balance.log
 
@@ -220,7 +236,7 @@ SIGNOFF_INPUTS += $(FINAL)/final.odb $(FINAL)/final.gds $(FINAL)/scan_chains.txt
 # it on, and no other net may be. The check runs on each stage database from
 # the clock tree on; the self-test turns one clock net of the final database
 # to USE SIGNAL in a copy, and the check must fail on it and on a missing file.
-CLOCK_NET_STAGES := 4_cts 5_0_balance 5_1_grt 5_2_route 5_3_eco final
+CLOCK_NET_STAGES := 4_cts 4_1_spares 5_0_balance 5_1_grt 5_2_route 5_3_eco final
 CLOCK_NET_WORK := $(BUILD20)/checks/clock_nets
 
 .PHONY: check-clock-nets check-clock-nets-selftest

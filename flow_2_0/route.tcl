@@ -21,7 +21,7 @@ foreach file $liberty_files {
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
 switch $part {
-  balance {read_db $results_dir/4_cts.odb}
+  balance {read_db $results_dir/4_1_spares.odb}
   global {read_db $results_dir/5_0_balance.odb}
   default {read_db $results_dir/5_1_grt.odb}
 }

@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_liberty_files
-read_db $results_dir/3_3_scan.odb
+read_db $results_dir/4_cts.odb
 set block [ord::get_db_block]
+set ::clock_tree_built 1
 read_sdc $sdc_file
+set_false_path -setup -from [get_ports scan_en]
 set_flow_parasitics
 
 proc plain_name {object} {
@@ -352,4 +354,4 @@ puts [format "Spares: %d cells in %d groups and %d beside the revision ties, %.2
 report_spare_timing "after the spare cells"
 report_design_area
 
-write_db $results_dir/3_4_spares.odb
+write_db $results_dir/4_1_spares.odb
