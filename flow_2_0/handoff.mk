@@ -114,17 +114,12 @@ check-withdrawn-views-selftest:
 PICTURE_DATABASE ?= $(FINAL)/final.odb
 PICTURES := $(BUILD20)/pictures
 
-# No cell is marked.
 .PHONY: picture
 picture: $(PICTURE_DATABASE)
 	mkdir -p $(PICTURES)
-	: > $(PICTURES)/marks.txt
 	env $(LAYOUT_SETTINGS) PICTURE_DB=$(abspath $<) PICTURE_FILE=$(CURDIR)/$(PICTURES)/$(DESIGN)_layout.png \
-	    PICTURE_MARKS=$(CURDIR)/$(PICTURES)/marks.txt \
 	    timeout $(HANDOFF_TIMEOUT) $(OPENROAD_RUN) scripts/layout_picture.tcl > $(PICTURES)/layout_picture.log 2>&1 || \
 	    { tail -20 $(PICTURES)/layout_picture.log; exit 1; }
-	$(PYTHON_EXE) scripts/mark_picture.py $(PICTURES)/$(DESIGN)_layout.png $(PICTURES)/$(DESIGN)_layout.png.marks \
-	    >> $(PICTURES)/layout_picture.log
 	grep "^Picture" $(PICTURES)/layout_picture.log
 
 HANDOFF_CHECKS := check-views check-views-selftest check-withdrawn-views check-withdrawn-views-selftest

@@ -18,7 +18,7 @@ layout_run = mkdir -p $(LAYOUT_LOGS) && \
 # Each stage hashes its own scripts and the stamp of the stage before it, so a
 # stage reruns when anything upstream changes content.
 $(STAMPS)/floorplan.sha: $(LAYOUT_NETLIST) build/platform/asap7.manifest FORCE
-	@$(call stamp,$@,flow_2_0/common.tcl flow_2_0/floorplan.tcl $(LAYOUT_NETLIST) build/platform/asap7.manifest,$(LAYOUT_SETTINGS),&& openroad -version)
+	@$(call stamp,$@,flow_2_0/common.tcl flow_2_0/floorplan.tcl flow_2_0/release_1_2_die.def $(LAYOUT_NETLIST) build/platform/asap7.manifest,$(LAYOUT_SETTINGS),&& openroad -version)
 
 $(STAMPS)/pdn.sha: $(STAMPS)/floorplan.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/floorplan.sha flow_2_0/pdn.tcl)

@@ -1,5 +1,7 @@
-# Writes a DEF of a routed block's die, core rows, tracks and pins, without its
-# cells and wiring: the outline and pins that a drop-in replacement must keep.
+# Writes a DEF of a routed block's die, core rows, tracks, pins and macros,
+# without its standard cells and wiring: the outline and pins that a drop-in
+# replacement must keep. The macros stay because the sign-off's frozen check
+# reads a start without cells as an error.
 #
 #   DIE_DB=final.odb DIE_DEF=out.def openroad -exit -no_init scripts/write_die_def.tcl
 #
@@ -18,9 +20,17 @@ if {![file exists $::env(DIE_DB)]} {
 read_db $::env(DIE_DB)
 set block [ord::get_db_block]
 
-# Every instance goes, then every net that no port is on, then the wiring of
-# the nets that stay; ports, their pin shapes, rows and tracks remain.
-set instances [$block getInsts]
+# Every standard cell goes, then every net that no port is on, then the wiring
+# of the nets that stay; ports, their pin shapes, rows, tracks and macros remain.
+set instances {}
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+    continue
+  }
+  lappend instances $inst
+}
 foreach inst $instances {
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
@@ -49,7 +59,7 @@ foreach obstruction [$block getObstructions] {
 }
 
 set die [$block getDieArea]
-puts [format "Die: %.3f x %.3f um, %d rows, %d ports on %d nets, %d instances removed" \
+puts [format "Die: %.3f x %.3f um, %d rows, %d ports on %d nets, %d macros, %d cells removed" \
   [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}] [llength [$block getRows]] \
-  [llength [$block getBTerms]] $kept [llength $instances]]
+  [llength [$block getBTerms]] $kept $macros [llength $instances]]
 write_def $::env(DIE_DEF)
