@@ -435,3 +435,96 @@ run 16's first sign-off call.
        lists a clock pin among them as an exception, with its reason. The
        generator stops on a load line that it cannot read.
      - ``frozen`` of run 16 (four exceptions, each matching a change)
+
+Release 2.0
+-----------
+
+Release 2.0 is the fast grade: release 1.2's function, cycle for cycle, laid
+out anew at 1128.4 ps (886.2 MHz) in release 1.2's slot. X1 to X5 are the
+findings of the review of its plan. X6 and X7 are hazards that the first
+2.0 runs met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Locking the testbench and model breaks the release patches. Once
+       ``tb/`` holds release 1.2's bench, ``eco/release_1_1.patch`` no longer
+       applies to it, and every make target behind the 1.2 sources fails,
+       CI's among them.
+     - serious
+     - One commit (5590c41) brings in the locked files, makes ``rtl/`` release
+       1.2's RTL and derives release 1.1's sources by reversing
+       ``eco/release_1_2.patch`` and release 1.0's by reversing
+       ``eco/release_1_1.patch`` as well. The open-items list moves to
+       ``tb/pending``.
+     - CI on clean clones of 5590c41 and later; the derived trees are equal,
+       file for file, to what commit ed48320 builds
+       (``make RELEASE=1.2 check-release-inputs``)
+   * - X2
+     - The locked bench fixes the pipeline's cycle timing. It predicts replay
+       and record formation from the accept edge, so a stage added ahead of
+       record formation fails it, and the latency and stall bars leave room
+       for two stages after it at most.
+     - serious
+     - No stage is added. Placed at 1128.4 ps, release 1.2's RTL was within
+       5% of the period on every functional path (run record 17), so release
+       2.0 keeps it unchanged and closes by layout alone.
+     - bench, coverage and mutants of ``signoff/asana_book_2_0.toml`` at
+       1.1284 ns (latency 6 cycles, one update every 2 clocks); run record 17
+   * - X3
+     - A mutant that survives the locked bench, or a coverage bar that it
+       misses, cannot be answered by a better test in this release.
+     - moderate
+     - Such a miss goes into ``tb/pending`` and 2.0 is not signed off; a
+       survivor under a passing bar is listed as a known weakness in the run
+       record and README. The design is not changed to remove a mutant.
+     - coverage and mutants pass at 1.1284 ns (CI of both releases)
+   * - X4
+     - Every file that carries the period must carry release 2.0's, and none
+       that release 1.x reads may change. A shared SDC or setting would move
+       the base grade's sign-off.
+     - serious
+     - Release 2.0 has its own design description (``design_2_0.json``), flow
+       and SDCs (``flow_2_0/``), sign-off configuration, record rows and
+       build folder (``build/r20``). Make passes its ``PERIOD_NS`` to the power
+       runs and the four-state bench. ``make RELEASE=1.2`` builds 1.x with its
+       former settings.
+     - ``make RELEASE=1.2 check-release-inputs`` (60 files, the three source
+       trees, release 1.2's record rows and 14 make settings against commit
+       ed48320) and its self-test, in CI
+   * - X5
+     - Showing 1.x rebuildable by a rebuild would take about three hours and
+       a 27 to 29 GB detailed route beside release 2.0's, which does not fit
+       the machine.
+     - moderate
+     - Input identity stands in for the rebuild, and no 1.x layout was
+       rebuilt, since no input differs. No two detailed routes ran at once.
+       The syntheses of releases 1.0, 1.1 and 1.2 that CI made from the
+       derived sources equal those of run 16's build once the source-path
+       attributes are taken out.
+     - ``make RELEASE=1.2 check-release-inputs``; run record 19
+   * - X6
+     - At 1128.4 ps the placement repair spent itself on ``scan_en``, whose
+       620 ps budget left its tree to 4,700 scan flops 53 ps short. Sign-off
+       holds ``scan_en`` constant in both modes, so the path is never signed
+       off, and the functional paths were left with no margin.
+     - moderate
+     - Placement and scan drop ``scan_en``'s setup paths, as the later stages
+       of the flow already did. Hold repair of the shift paths stays.
+     - run record 17 (-53.0 ps before, +23.9 ps on functional paths after)
+   * - X7
+     - Spare cells added before the clock tree changed the tree builder's
+       clustering of the record FIFO's gated clock. A register was left on a
+       branch net beside 12 delay buffers, and skew rose from 45 to 86 ps
+       against 80.
+     - serious
+     - The spare stage runs after the tree (``4_1_spares``), and each spare
+       flop takes the leaf net of its nearest register.
+     - ``make check-clock-tree`` of run 19

@@ -16,7 +16,7 @@ low and asynchronous to every clock.
 =================  ===  ===========  =================================================
 Port               Dir  Clock        Use
 =================  ===  ===========  =================================================
-``clk``            in                core clock, 1241.2 ps (805.66 MHz)
+``clk``            in                core clock, 1241.2 ps, or 1128.4 ps in release 2.0
 ``rst_n``          in   none         core reset
 ``upd_valid``      in   ``clk``      update offered
 ``upd_ready``      out  ``clk``      update taken when both are high at an edge

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] clock_types.tcl]
 
 set started [clock milliseconds]
 proc step_done {name} {
@@ -542,4 +543,5 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_design_area
 
+type_clock_nets
 write_db $results_dir/4_cts.odb

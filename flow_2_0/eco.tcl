@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] clock_types.tcl]
 source [file join [file dirname [info script]] eco_vt.tcl]
 
 set reports_dir $results_dir/reports
@@ -224,6 +225,7 @@ if {[dict size $touched] == 0} {
   close $out
   puts "ECO: no placement or wire change; [llength $swaps] threshold swaps for the routed database"
 } else {
+  type_clock_nets
   write_db $results_dir/5_3_eco.odb
   extract_and_read 5_3_eco_after
   report_eco_timing "after the ECO, extracted"

@@ -9,7 +9,7 @@ $(STAMPS)/scan.sha: $(STAMPS)/place.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/place.sha flow_2_0/scan.tcl)
 
 $(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/scan.sha flow_2_0/cts.tcl flow_2_0/clock.tcl)
+	@$(call stamp,$@,$(STAMPS)/scan.sha flow_2_0/cts.tcl flow_2_0/clock.tcl flow_2_0/clock_types.tcl)
 
 $(STAMPS)/spares.sha: $(STAMPS)/cts.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/cts.sha flow_2_0/spares.tcl)
@@ -24,7 +24,7 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/grt.sha)
 
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	@$(call stamp,$@,$(STAMPS)/route.sha flow_2_0/eco.tcl flow_2_0/eco_vt.tcl flow_2_0/eco_apply.tcl flow_2_0/clock.tcl)
+	@$(call stamp,$@,$(STAMPS)/route.sha flow_2_0/eco.tcl flow_2_0/eco_vt.tcl flow_2_0/eco_apply.tcl flow_2_0/clock.tcl flow_2_0/clock_types.tcl)
 
 $(STAMPS)/finish.sha: $(STAMPS)/eco.sha FORCE
 	@$(call stamp,$@,$(STAMPS)/eco.sha flow_2_0/finish.tcl)
