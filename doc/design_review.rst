@@ -528,3 +528,19 @@ findings of the review of its plan. X6 and X7 are hazards that the first
      - The spare stage runs after the tree (``4_1_spares``), and each spare
        flop takes the leaf net of its nearest register.
      - ``make check-clock-tree`` of run 19
+   * - X8
+     - Clock nets must be USE CLOCK from the stage that makes them. Release
+       1.2's flow turned five of release 1.1's leaf nets from USE SIGNAL to
+       USE CLOCK, and nobody had traced which step. In release 2.0's first
+       tree, 604 of 1,105 clock nets were USE SIGNAL until the balance
+       stage's global route.
+     - moderate
+     - The step is ``global_route -start_incremental`` (``eco/metal.tcl``,
+       line 39), which marks every net that the timer sees as a clock USE
+       CLOCK when it builds its net list. Release 1.1's ECO made those nets
+       after its own incremental route had started, so they stayed USE SIGNAL
+       there. Release 2.0's tree and ECO stages set the type themselves
+       (``flow_2_0/clock_types.tcl``).
+     - traced on copies of release 1.1's database (run record 18);
+       ``make check-clock-nets`` on every stage database from the tree on,
+       and its self-test, in run 19

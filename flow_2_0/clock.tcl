@@ -434,26 +434,39 @@ proc leaf_family {name} {
 #
 # Port paths are held against the mean clock arrival, and extraction moves
 # both that mean and the capturing register, so the flow keeps a larger hold
-# margin on them than on paths inside the block. Delay cells go in front of
-# every load of an input whose hold slack is under the margin.
+# margin on them than on paths inside the block. A delay cell goes in front
+# of each endpoint whose hold slack from an input is under the margin. At
+# 1128.4 ps the cells must not sit on the port's own net: three there put
+# 69 ps on rec_ready's setup path to the record FIFO's 256 output registers,
+# whose hold needed none of it.
+#
+# With global-route or extracted parasitics, insert_buffer stops on a
+# floating-point exception when it gives one load pin a cell, so the padding
+# is judged on placement parasitics, and the caller estimates them again.
 proc pad_port_hold {ports margin cell limit} {
-  set block [ord::get_db_block]
+  estimate_parasitics -placement
   set padded 0
   foreach port $ports {
-    set name [get_full_name $port]
     for {set round 0} {$round < $limit} {incr round} {
-      set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
-      if {[llength $paths] == 0} {
+      set endpoints {}
+      foreach path [find_timing_paths -from $port -path_delay min -group_path_count 10000 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack] || $slack >= $margin} {
+          continue
+        }
+        lappend endpoints [get_property $path endpoint]
+      }
+      if {[llength $endpoints] == 0} {
         break
       }
-      set slack [get_property [lindex $paths 0] slack]
-      if {![string is double -strict $slack] || $slack >= $margin} {
-        break
+      foreach endpoint $endpoints {
+        lassign [pin_location [sta::sta_to_db_pin $endpoint]] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cell -load_pins [list $endpoint] -buffer_name port_hold \
+          -net_name port_hold_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr padded
       }
-      set net [[$block findBTerm $name] getNet]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}]
-      insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name port_hold -net_name port_hold_net
-      incr padded
     }
   }
   puts "Port hold padding: $padded delay cells below $margin ps"
