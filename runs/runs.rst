@@ -28,6 +28,9 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 14      baca5f3   1.2 sign-off     \+13.7    0           \+5.0     0           0       35,132
 15      36fa8ff   1.2 release      \+13.7    0           \+4.1     0           0       35,132
 16      80157ab   1.2 release      \+13.7    0           \+5.0     0           0       35,132
+17      ed48320   2.0 trial place  \+0.1     0           n/a       n/a         n/a     34,589
+18      e43d384   2.0 placement    \+23.9    0           n/a       n/a         n/a     34,595
+18      b5393f4   2.0 global rte   -28.1     -561.8      \+14.7    0           n/a     35,166
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -46,7 +49,8 @@ leaves, threshold swaps and trimming the tree), 08 (release run of 1.0), 09
 (leaf buffers and spare flops outside the chains), 12 (release run of 1.1),
 13 (first metal-only pass of 1.2), 14 (the spare clock buffer at p5_lost), 15
 (release run of 1.2 with release 1.1's clock at p5_lost), 16 (release run of
-1.2 with a spare leaf buffer at p5_lost).
+1.2 with a spare leaf buffer at p5_lost), 17 (release 1.2's RTL placed at
+1128.4 ps), 18 (release 2.0's first build to global route).
 
 Run 09 figures come from OpenROAD's extraction of the patched routed layout
 before any repair (hold at FF). Both of its rows were built from commit 7387fc3
@@ -70,3 +74,10 @@ with the spare leaf buffer at ``p5_lost``, on the build of runs 14 and 15 with
 the metal change made anew at bed393c and sign-off at 80157ab (SIGNOFF PASS
 and every project check, and with ``--release``; run record 16). Their area is the finishing stage's design
 area, which the metal-only change leaves as release 1.1's.
+
+Runs 17 and 18 are at release 2.0's period of 1128.4 ps. Run 17 placed
+release 1.2's RTL with the released flow in a clone of ed48320; its WNS is the
+worst functional path (the scan enable, which sign-off holds constant, read
+-53.0 ps, run record 17). Run 18 is release 2.0's own flow in the working
+tree; its global-route row was built with the flow of b5393f4 and its hold is
+at FF (run record 18).
