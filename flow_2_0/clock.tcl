@@ -440,11 +440,33 @@ proc leaf_family {name} {
 # 69 ps on rec_ready's setup path to the record FIFO's 256 output registers,
 # whose hold needed none of it.
 #
-# With global-route or extracted parasitics, insert_buffer stops on a
-# floating-point exception when it gives one load pin a cell, so the padding
-# is judged on placement parasitics, and the caller estimates them again.
+# The cells are made in the database, as the clock delays are. The
+# resizer's insert_buffer stops on a floating-point exception when it gives
+# one load pin a cell with global-route parasitics, and estimating placement
+# parasitics in their place left the global router unable to take the
+# following incremental update.
+proc insert_hold_cell {endpoint master_name} {
+  set block [ord::get_db_block]
+  set name port_hold_[incr ::port_hold_count]
+  while {[$block findInst $name] ne "NULL"} {
+    set name port_hold_[incr ::port_hold_count]
+  }
+  set iterm [sta::sta_to_db_pin $endpoint]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set source [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$cell findITerm A] connect $source
+  [$cell findITerm Y] connect $net
+  lassign [pin_location $iterm] x y
+  $cell setLocation [expr {int($x)}] [expr {int($y)}]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+set ::port_hold_count 0
+
 proc pad_port_hold {ports margin cell limit} {
-  estimate_parasitics -placement
   set padded 0
   foreach port $ports {
     for {set round 0} {$round < $limit} {incr round} {
@@ -461,10 +483,7 @@ proc pad_port_hold {ports margin cell limit} {
         break
       }
       foreach endpoint $endpoints {
-        lassign [pin_location [sta::sta_to_db_pin $endpoint]] x y
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $cell -load_pins [list $endpoint] -buffer_name port_hold \
-          -net_name port_hold_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        insert_hold_cell $endpoint $cell
         incr padded
       }
     }

@@ -141,9 +141,11 @@ if {$part eq "balance"} {
   repair_timing -hold -hold_margin $hold_margin
   set port_inputs [lmap port [all_inputs] \
     {expr {[get_full_name $port] in {clk reg_clk rst_n reg_rst_n scan_en} ? [continue] : $port}}]
+  # The padding cells are made in the database, so the router must be in its
+  # incremental mode already to learn of their nets.
+  global_route -start_incremental
   pad_port_hold $port_inputs 40.0 HB1xp67_ASAP7_75t_L 4
   set_dont_use $delay_cells
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt
   step_done repair
