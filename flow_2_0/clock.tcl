@@ -466,8 +466,15 @@ proc insert_hold_cell {endpoint master_name} {
 }
 set ::port_hold_count 0
 
+# An endpoint whose setup slack is under the floor gets no cell: run 18 put
+# four on u_record_fifo.out_data[223], whose setup path from the publisher's
+# anchor then missed by 30 ps, while every other endpoint had 39 ps to spare.
+# Such an endpoint keeps the hold margin of the general repair.
+set ::port_hold_setup_floor 60.0
+
 proc pad_port_hold {ports margin cell limit} {
   set padded 0
+  set skipped 0
   foreach port $ports {
     for {set round 0} {$round < $limit} {incr round} {
       set endpoints {}
@@ -482,13 +489,23 @@ proc pad_port_hold {ports margin cell limit} {
       if {[llength $endpoints] == 0} {
         break
       }
+      set padded_before $padded
       foreach endpoint $endpoints {
+        set setup [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+        if {[string is double -strict $setup] && $setup < $::port_hold_setup_floor} {
+          incr skipped
+          continue
+        }
         insert_hold_cell $endpoint $cell
         incr padded
       }
+      if {$padded == $padded_before} {
+        break
+      }
     }
   }
-  puts "Port hold padding: $padded delay cells below $margin ps"
+  puts "Port hold padding: $padded delay cells below $margin ps, $skipped endpoints left under\
+    $::port_hold_setup_floor ps of setup"
   return $padded
 }
 
