@@ -544,3 +544,19 @@ findings of the review of its plan. X6 and X7 are hazards that the first
      - traced on copies of release 1.1's database (run record 18);
        ``make check-clock-nets`` on every stage database from the tree on,
        and its self-test, in run 19
+   * - X9
+     - The flow pads an input whose hold slack is under 40 ps with delay
+       cells on the port's own net. At 1128.4 ps three of them on
+       ``rec_ready`` (69 ps at SS) held up the enable of the record FIFO's
+       256 output registers, and the global route missed setup by 28.1 ps.
+       Padding each endpoint in their place then stacked four cells on
+       ``u_record_fifo.out_data[223]``, whose setup path from the
+       publisher missed by 30.0 ps.
+     - serious
+     - The padding goes in front of each endpoint whose hold slack from the
+       input is under the margin, and not in front of one with under 60 ps of
+       setup, which keeps the general hold repair's margin. The cells are made
+       in the database inside the router's incremental session, because
+       ``insert_buffer`` on one load pin stops on a floating-point exception
+       and cells made outside that session crash the router.
+     - run record 18; global route and sign-off of run 19

@@ -466,11 +466,14 @@ proc insert_hold_cell {endpoint master_name} {
 }
 set ::port_hold_count 0
 
-# An endpoint whose setup slack is under the floor gets no cell: run 18 put
-# four on u_record_fifo.out_data[223], whose setup path from the publisher's
-# anchor then missed by 30 ps, while every other endpoint had 39 ps to spare.
-# Such an endpoint keeps the hold margin of the general repair.
-set ::port_hold_setup_floor 60.0
+# The padding is a margin on top of the general hold repair, so it goes
+# only where setup can spare it: an endpoint with under 180 ps of setup
+# slack gets no cell and keeps the general repair's hold margin. In run 18
+# the tree stage put four cells on u_record_fifo.out_data[223] while it had
+# 159 ps, and at global route its setup path from the publisher's anchor
+# missed by 30 ps, while every other endpoint had 39 ps to spare. A floor of
+# 60 ps, judged at global route only, left the tree stage's cells in place.
+set ::port_hold_setup_floor 180.0
 
 proc pad_port_hold {ports margin cell limit} {
   set padded 0

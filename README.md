@@ -4,12 +4,30 @@ Asana-BOOK is the sliding-window options depth-book engine of the market-data
 ASIC. It tracks 128 option series, bid and ask, keeps a window of 32 price
 levels a side in SRAM with a four-level overflow pool beyond it, and answers
 every update with a 256-bit record of the top four levels of the changed side.
-It takes one update every two clocks at 805.66 MHz and closes on ASAP7 with 22
-SRAM macros: the window store is sixteen `fakeram7_64x256` macros, four deep in
-each of four banks, because the memory release withdraws the 256x256 shape that
-the store was first planned on.
+It takes one update every two clocks and closes on ASAP7 with 22 SRAM macros:
+the window store is sixteen `fakeram7_64x256` macros, four deep in each of four
+banks, because the memory release withdraws the 256x256 shape that the store
+was first planned on.
 
-This is release 1.2. It adds `CONTROL` bit 2 `LOST_MASK`, which holds record
+The block comes in two speed grades with the same function, cycle for cycle,
+and the same ports, pins, die and core, so either drops into the same slot.
+
+| Release | Grade | Core clock | State | Release run | Commit |
+|---|---|---|---|---|---|
+| 2.0 | fast | 886.2 MHz (1128.4 ps) | @@R20STATE@@ | runs/19 | @@R20COMMIT@@ |
+| 1.2 | base | 805.66 MHz (1241.2 ps) | signed off | runs/16 | 80157ab |
+| 1.1 | base | 805.66 MHz | signed off, replaced by 1.2 | runs/12 | f431d7c |
+| 1.0 | base | 805.66 MHz | signed off, replaced by 1.1 | runs/08 | 0906db1 |
+
+`make signoff` builds and signs off release 2.0, and `make RELEASE=1.2
+signoff` releases 1.0, 1.1 and 1.2 on one another (see Building the
+releases).
+
+@@R20SECTION@@
+
+## Release 1.2, the base grade
+
+Release 1.2 adds `CONTROL` bit 2 `LOST_MASK`, which holds record
 bit 11 `lost` at 0 for trigger blocks that still read bits 15:11 as reserved,
 and sets `INFO` `REVISION` to 0x12. It was made in the metal and via layers
 alone on the routed database of release 1.1, from 12 of the spare cells that
@@ -19,7 +37,7 @@ resized. One of them, a spare buffer, now drives the clock of
 from 59.4 to 18.8 ps.
 
 Release 1.2 is signed off. Its release run (runs/16) is `make signoff CORES=8`
-in a clean clone at commit 80157ab: `SIGNOFF PASS asana_book: 29 passed`, with
+(which built release 1.2 at that commit) in a clean clone at commit 80157ab: `SIGNOFF PASS asana_book: 29 passed`, with
 every project check passing (the spare-table check in a make call of its own on
 the same build, since make signoff ran it only from commit 95f4ac7), and `signoff run --release` on the same build
 passed too (at commit 8f6f167, which adds the run's recorded figures,
@@ -38,7 +56,7 @@ rerouted nets, 5 retyped and 8 created (run record 16 compares the counts). Run
 `p5_lost` clock of release 1.1. Releases 1.1 (commit f431d7c, runs/12) and 1.0
 (commit 0906db1, runs/08) stay signed off as they were.
 
-## Targets and results
+### Release 1.2 targets and results
 
 Figures are from runs/16 (the release run of release 1.2), from the sign-off
 command unless the run column names a project check. Those that rest on the
@@ -91,14 +109,17 @@ count that run record 16 explains only by inference.
 
 ![Routed layout of release 1.2 (runs/16): macros, placed cells and clock nets, with the 12 spare cells that the change used ringed in white (make picture)](runs/asana_book_layout.png)
 
-## Releases
+## Building the releases
 
 ### Release 1.2
 
-Release 1.2 is the landing commit of this README. Its product change is the
-patch `eco/release_1_2.patch`, which make applies on top of release 1.1's
-sources to a copy in `build/eco12/source`. Make then builds it on release
-1.1's final database:
+`rtl/` and `tb/` hold release 1.2's sources (the testbench and model are
+locked). Make copies them to `build/eco12/source`, derives release 1.1's
+sources from them by reversing `eco/release_1_2.patch` (`build/eco/source`)
+and release 1.0's by reversing `eco/release_1_1.patch` as well
+(`build/release_1_0/source`). With `RELEASE=1.2`, make includes
+`eco/release_1.mk`, the top Makefile of release 1.2, and builds release 1.2
+on release 1.1's final database:
 
 1. Release 1.0's database and release 1.1's on it, exactly as released (see
    below), ending in `build/eco/final.odb`.
@@ -161,7 +182,7 @@ to `HOLD`'s leaf; the spare buffer that became `p5_lost`'s leaf buffer;
 which left the tree.
 
 To rebuild all three releases, make `build/` a link to an empty folder with
-about 40 GB free and run `make signoff CORES=8`. From an empty `build/` (run
+about 40 GB free and run `make RELEASE=1.2 signoff CORES=8`. From an empty `build/` (run
 14), release 1.0 took about 100 minutes (55 of them in detailed routing,
 27 GB), the 1.1 stages 37 minutes (33 in the patch), the 1.2 metal change 29
 minutes (28 in its detailed route, 29 GB) and its finish 2. In the release run
@@ -172,10 +193,10 @@ project checks and views about 40 minutes.
 
 Release 1.1 is commit f431d7c, signed off by run 12. Its product change
 (record bit 11 `lost`, `INFO` `REVISION` 0x11) is the patch
-`eco/release_1_1.patch`, which make applies to a copy of `rtl/` and `tb/` in
-`build/eco/source`. Make then builds it on top of release 1.0:
+`eco/release_1_1.patch` on release 1.0's sources, and make derives its
+sources in `build/eco/source`. Make then builds it on top of release 1.0:
 
-1. Release 1.0's database, from `rtl/` and `flow/` as released
+1. Release 1.0's database, from its derived sources and `flow/` as released
    (`build/asana_book/final.odb`).
 2. Synthesis of the 1.1 sources with release 1.0's settings
    (`build/eco/synth/asana_book.v`, the `files.synth` of the sign-off).
@@ -208,42 +229,66 @@ minutes and the project checks and views about 30.
 ### Release 1.0
 
 Release 1.0 is commit 0906db1, signed off by run 08 (`SIGNOFF PASS`, 28
-checks, and 29 with `--release`). Its sources and flow scripts are the ones in
-`rtl/`, `tb/` and `flow/`, which main keeps as released, so `make finish`
-rebuilds release 1.0's database exactly (`build/asana_book/final.odb`), and
-`make signoff` starts from it. To sign off release 1.0 itself, check out commit
+checks, and 29 with `--release`). Its sources are derived as above and its
+flow scripts are those of `flow/`, which main keeps as released, so `make
+RELEASE=1.2 finish` rebuilds release 1.0's database (`build/asana_book/final.odb`),
+and `make RELEASE=1.2 signoff` starts from it.
+
+### Input identity of releases 1.0 to 1.2
+
+`make RELEASE=1.2 check-release-inputs` compares, byte for byte, what the
+three base-grade releases read with what commit ed48320 (the landing of
+release 1.2) gave: 60 committed files (flow scripts and make fragments under
+`flow/`, SDCs, settings, ECO scripts, patches and tables, check scripts,
+memory models, design description and sign-off configuration), the three
+source trees as make writes them, release 1.2's rows of `runs/signoff.csv`,
+and 14 make settings. The manifest `tests/cases/release_1_inputs.txt` was
+written from that commit by `scripts/release_inputs.py`. Everything is
+identical, so no 1.x layout was rebuilt. The check's self-test changes the
+functional SDC and then one RTL file in copies of the tree and must fail on
+each, and both run in CI. The syntheses of releases 1.0, 1.1 and 1.2 that CI
+makes from the derived sources equal those of run 16's build once Yosys's
+source-path attributes are taken out. To sign off release 1.0 itself, check out commit
 0906db1 and run `make signoff CORES=8` there (about 2.5 hours, runs/08).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of `.ci/run`) |
+| `make ci` | the landing checks of one release (`.ci/run` runs both: `release-2.0/TARGET` and `release-1.2/TARGET`) |
 | `make bench` | sign-off of the RTL and testbench |
 | `make synth` | synthesis on the restricted platform |
 | `make place` | floorplan, power grid, placement and repair |
-| `make finish` | release 1.0: scan stitching, clock tree, routing, final database and GDS |
-| `make eco-source` | release 1.1 sources: the patch of `eco/` applied to a copy of `rtl/` and `tb/` |
-| `make eco-synth` | synthesis of release 1.1 (its `files.synth`) |
-| `make eco-patch` | the patch on release 1.0's final database: changed cones, spare cells, chains, incremental routing |
-| `make eco-finish` | repair on extracted parasitics, fill, final database and GDS of release 1.1 |
-| `make eco12-source` | release 1.2 sources: `eco/release_1_2.patch` applied to a copy of release 1.1's |
-| `make eco12-synth` | synthesis of release 1.2 (its `files.synth`) |
-| `make check-spare-table` | writes the spare table again from its generator and compares it with `eco/release_1_2_spares.txt` |
-| `make eco12-metal` | the metal-only change on release 1.1's final database: spare pins reconnected, touched nets routed |
-| `make eco12-finish` | final database of release 1.2 on extracted parasitics, and its GDS |
-| `make picture` | the layout picture of the final database, with the used spare cells marked |
+| `make finish` | scan stitching, clock tree, spare cells (2.0), routing, final database and GDS |
+| `make report-path-classes` | release 2.0: the worst setup path of each pipeline class on a database (`PATHS_DB`, default the placement) |
+| `make check-clock-nets` | release 2.0: every clock net, and no other, is USE CLOCK in each stage database from the tree on |
+| `make RELEASE=1.2 check-release-inputs` | input identity of releases 1.0 to 1.2 with commit ed48320 |
+| `make RELEASE=1.2 die-def` | writes `flow_2_0/release_1_2_die.def` from release 1.2's final database |
+| `make RELEASE=1.2 eco-source` | release 1.1 sources, derived from release 1.2's |
+| `make RELEASE=1.2 eco-synth` | synthesis of release 1.1 (its `files.synth`) |
+| `make RELEASE=1.2 eco-patch` | the patch on release 1.0's final database: changed cones, spare cells, chains, incremental routing |
+| `make RELEASE=1.2 eco-finish` | repair on extracted parasitics, fill, final database and GDS of release 1.1 |
+| `make RELEASE=1.2 eco12-source` | release 1.2 sources: a copy of `rtl/` and `tb/` |
+| `make RELEASE=1.2 eco12-synth` | synthesis of release 1.2 (its `files.synth`) |
+| `make RELEASE=1.2 check-spare-table` | writes the spare table again from its generator and compares it with `eco/release_1_2_spares.txt` |
+| `make RELEASE=1.2 eco12-metal` | the metal-only change on release 1.1's final database: spare pins reconnected, touched nets routed |
+| `make RELEASE=1.2 eco12-finish` | final database of release 1.2 on extracted parasitics, and its GDS |
+| `make picture` | the layout picture of the final database (release 1.2: with the used spare cells marked) |
 | `make report-clock-pin-slew` | the slew at the registers' and macros' clock pins at TT: the five worst and `u_publisher.p5_lost` (or the pins of `REPORT_PINS`) |
-| `make views` | hand-off views of release 1.2: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | the whole build of the three releases, the sign-off command on release 1.2 and every project check |
+| `make views` | hand-off views (release 2.0 in `build/r20/views`, release 1.2 with `RELEASE=1.2` in `build/views`): GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make signoff` | release 2.0's whole build, the sign-off command on it and every project check; `RELEASE=1.2` does the same for the three base-grade releases |
 | `make check-floorplan`, `make check-withdrawn` | the project's floorplan and withdrawn-shape checks |
 | `make model` | the Murphi models (outside CI, needs the apt package rumur) |
 
-`.ci/run` runs the targets of `make ci`, which applies the release 1.1 and 1.2
-patches to a copy of the sources, builds the restricted platform, synthesizes
-release 1.0, places through global placement, checks the floorplan and the withdrawn macro
-shape, runs the early sign-off on the placed database, and runs the sign-off
-command on the lock, design, testbench, coverage and mutants.
+`.ci/run` runs the landing checks of both releases (`make -s ci-targets`
+lists them). For release 1.2 it derives the 1.1 and 1.0 sources, checks their
+input identity, synthesizes the three releases, places release 1.0 through
+global placement, checks the floorplan and the withdrawn macro shape, runs the
+early sign-off on the placed database, the four-state simulation, and the
+sign-off command on the lock, design, testbench, coverage and mutants. For
+release 2.0 it synthesizes and places through global placement with
+`flow_2_0/` and runs the same checks with `signoff/asana_book_2_0.toml`, whose
+bench runs at 1.1284 ns.
 
 Tools the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and
@@ -252,9 +297,9 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 
 RTL freeze is declared at commit 25f5130 (runs/04): the RTL and the outline
 are fixed, and an RTL change needs a reason from a report, a review, a failing
-test or a product requirement, named in its commit. Since release 1.0 an RTL
-or testbench change is a patch in `eco/`, and `rtl/` and `tb/` stay as
-released.
+test or a product requirement, named in its commit. Releases 1.1 and 1.2
+were patches in `eco/` on release 1.0. Release 2.0 made no RTL change: its
+RTL is release 1.2's, and the testbench and model are locked.
 
 This is one flat level (`asana_book`), so there is no hierarchy and no flat
 timing across levels.
