@@ -485,7 +485,10 @@ findings of the review of its plan. X6 and X7 are hazards that the first
      - Such a miss goes into ``tb/pending`` and 2.0 is not signed off; a
        survivor under a passing bar is listed as a known weakness in the run
        record and README. The design is not changed to remove a mutant.
-     - coverage and mutants pass at 1.1284 ns (CI of both releases)
+     - coverage (3 of 3 items) and mutants (2 of 2) pass at 1.1284 ns in CI.
+       The command set mutants 90 and 96 aside by its own rule (a RAM's idle
+       pins, unused reads, order of words or scan mode) and did not count 3
+       points in constant code; no survivor was reported
    * - X4
      - Every file that carries the period must carry release 2.0's, and none
        that release 1.x reads may change. A shared SDC or setting would move
@@ -509,7 +512,8 @@ findings of the review of its plan. X6 and X7 are hazards that the first
        The syntheses of releases 1.0, 1.1 and 1.2 that CI made from the
        derived sources equal those of run 16's build once the source-path
        attributes are taken out.
-     - ``make RELEASE=1.2 check-release-inputs``; run record 19
+     - ``make RELEASE=1.2 check-release-inputs``; run records 18 and 19
+       (one detailed route at a time)
    * - X6
      - At 1128.4 ps the placement repair spent itself on ``scan_en``, whose
        620 ps budget left its tree to 4,700 scan flops 53 ps short. Sign-off
@@ -527,7 +531,8 @@ findings of the review of its plan. X6 and X7 are hazards that the first
      - serious
      - The spare stage runs after the tree (``4_1_spares``), and each spare
        flop takes the leaf net of its nearest register.
-     - ``make check-clock-tree`` of run 19
+     - balance stage of runs 18 and 19 (52.3 to 53.7 ps with the spares);
+       the project's clock-tree check has not yet run on a routed 2.0 layout
    * - X8
      - Clock nets must be USE CLOCK from the stage that makes them. Release
        1.2's flow turned five of release 1.1's leaf nets from USE SIGNAL to
@@ -542,8 +547,9 @@ findings of the review of its plan. X6 and X7 are hazards that the first
        there. Release 2.0's tree and ECO stages set the type themselves
        (``flow_2_0/clock_types.tcl``).
      - traced on copies of release 1.1's database (run record 18);
-       ``make check-clock-nets`` on every stage database from the tree on,
-       and its self-test, in run 19
+       ``check_clock_nets.tcl`` on the tree, spare, balance and global-route
+       databases of run 19's build at 8326d73 (all pass). The ``make`` target
+       and its self-test need the final database and have not run yet
    * - X9
      - The flow pads an input whose hold slack is under 40 ps with delay
        cells on the port's own net. At 1128.4 ps three of them on
@@ -559,4 +565,5 @@ findings of the review of its plan. X6 and X7 are hazards that the first
        in the database inside the router's incremental session, because
        ``insert_buffer`` on one load pin stops on a floating-point exception
        and cells made outside that session crash the router.
-     - run record 18; global route and sign-off of run 19
+     - run records 18 and 19: the global route of 8326d73 reads +39.0 ps of
+       setup and +11.5 ps of hold at FF after repair

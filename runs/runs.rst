@@ -31,6 +31,8 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 17      ed48320   2.0 trial place  \+0.1     0           n/a       n/a         n/a     34,589
 18      e43d384   2.0 placement    \+23.9    0           n/a       n/a         n/a     34,595
 18      b5393f4   2.0 global rte   -28.1     -561.8      \+14.7    0           n/a     35,166
+19      6fe4745   2.0 global rte   -30.0     -30.0       \+10.4    0           n/a     n/a
+19      8326d73   2.0 global rte   \+39.0    0           \+11.5    0           n/a     35,160
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -50,7 +52,8 @@ leaves, threshold swaps and trimming the tree), 08 (release run of 1.0), 09
 13 (first metal-only pass of 1.2), 14 (the spare clock buffer at p5_lost), 15
 (release run of 1.2 with release 1.1's clock at p5_lost), 16 (release run of
 1.2 with a spare leaf buffer at p5_lost), 17 (release 1.2's RTL placed at
-1128.4 ps), 18 (release 2.0's first build to global route).
+1128.4 ps), 18 (release 2.0's first build to global route), 19 (release 2.0's
+release-run attempts).
 
 Run 09 figures come from OpenROAD's extraction of the patched routed layout
 before any repair (hold at FF). Both of its rows were built from commit 7387fc3
@@ -80,4 +83,6 @@ release 1.2's RTL with the released flow in a clone of ed48320; its WNS is the
 worst functional path (the scan enable, which sign-off holds constant, read
 -53.0 ps, run record 17). Run 18 is release 2.0's own flow in the working
 tree; its global-route row was built with the flow of b5393f4 and its hold is
-at FF (run record 18).
+at FF (run record 18). Run 19's first row is the fourth release-run attempt
+in a clean clone, whose routing stage refused to start; its second row is the
+working tree's build with the flow of 8326d73 (run record 19).

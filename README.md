@@ -14,7 +14,7 @@ and the same ports, pins, die and core, so either drops into the same slot.
 
 | Release | Grade | Core clock | State | Release run | Commit |
 |---|---|---|---|---|---|
-| 2.0 | fast | 886.2 MHz (1128.4 ps) | @@R20STATE@@ | runs/19 | @@R20COMMIT@@ |
+| 2.0 | fast | 886.2 MHz (1128.4 ps) | not signed off: no routed layout yet | runs/17 to 19 | none |
 | 1.2 | base | 805.66 MHz (1241.2 ps) | signed off | runs/16 | 80157ab |
 | 1.1 | base | 805.66 MHz | signed off, replaced by 1.2 | runs/12 | f431d7c |
 | 1.0 | base | 805.66 MHz | signed off, replaced by 1.1 | runs/08 | 0906db1 |
@@ -23,7 +23,63 @@ and the same ports, pins, die and core, so either drops into the same slot.
 signoff` releases 1.0, 1.1 and 1.2 on one another (see Building the
 releases).
 
-@@R20SECTION@@
+## Release 2.0, the fast grade
+
+Release 2.0 is release 1.2's function at 886.2 MHz (1128.4 ps, 10% above the
+base grade) at the same SS corner, laid out anew to drop into release 1.2's
+slot. It is not signed off: no release run has reached detailed routing yet,
+and `tb/pending` lists it.
+
+What stands:
+
+- The RTL is release 1.2's, unchanged. Placed at 1128.4 ps with the released
+  flow, every functional path was within 5% of the period (worst +0.1 ps, a
+  series-state read into the modify stage), so no RTL change and no new
+  stage was needed, and the locked testbench's cycle timing holds (run
+  record 17). Its synthesized netlist is release 1.2's, gate for gate.
+- The locked testbench and model pass at 1.1284 ns with
+  `signoff/asana_book_2_0.toml`: bench, coverage and mutants, latency 6 cycles
+  (6.77 ns, against 7.45 ns in release 1.2) and one update every two clocks.
+- Release 2.0 has its own flow, SDCs and settings (`flow_2_0/`), design
+  description (`design_2_0.json`), sign-off configuration, record rows and
+  build folder (`build/r20`). Its floorplan reads release 1.2's die, rows and
+  pins from `flow_2_0/release_1_2_die.def`, and the configuration's
+  `[frozen]` table keeps ports, pins, pin order and outline against it. With
+  release 1.2's own final database, that check passes with 0 changes.
+- Spare cells as in release 1.1: 482 in 30 groups (1.01% of the placed
+  cells), tied, outside the scan chains, added after the clock tree.
+- Every clock net is USE CLOCK from the stage that makes it
+  (`make check-clock-nets`). The step that retyped five leaf nets in release
+  1.2 is `global_route -start_incremental` in `eco/metal.tcl`.
+- Releases 1.0 to 1.2 read exactly what they read at commit ed48320 (see
+  Input identity below).
+
+Closure so far, at SS (run records 17 to 19):
+
+| Stage | Release 2.0, 1128.4 ps | Release 1.0, 1241.2 ps |
+|---|---|---|
+| Placement, after repair | +23.9 ps | +20.9 ps |
+| Clock tree, setup and hold | +29.9 ps, +8.4 ps at FF | +32.4 ps, +9.3 ps |
+| Global route, after repair | +39.0 ps, +11.5 ps at FF, TNS 0 | +16.4 ps, +13.5 ps |
+
+The release runs stopped on faults of the flow at the new period, each fixed
+before the next: clock nets left USE SIGNAL by the tree stage, hold padding
+cells on `rec_ready`'s net that took 69 ps from the record FIFO's output
+enable, a router crash on padding cells made outside its incremental session,
+and padding stacked on an endpoint whose setup could not spare it (-30.0 ps at
+global route on `u_record_fifo.out_data[223]`, all other endpoints +39.0 ps
+or more). With the padding limited to endpoints that can spare 180 ps of
+setup (commit 8326d73), the working tree's build reached +39.0 ps of setup at
+SS and +11.5 ps of hold at FF after the global route's repair, with no
+overflow, clock skew 52.3 ps after balancing, and every clock net USE CLOCK
+in each stage database; its detailed route was still running when this
+README landed. The next work is a release run from commit 8326d73 or later:
+`make signoff CORES=8` in a clean checkout with an empty `build/`, about
+100 minutes to the final database and 60 more for the sign-off and checks,
+then `signoff run signoff/asana_book_2_0.toml --release`.
+
+![Release 2.0 at global route (run 19, commit 8326d73): updates enter on the west edge, the series-state, pool and configuration memories stand in the west of the middle band, and records leave on the east edge; the sixteen window-store macros sit in the four corners](runs/asana_book_2_0_grt.png)
+
 
 ## Release 1.2, the base grade
 
