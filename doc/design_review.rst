@@ -441,7 +441,7 @@ Release 2.0
 
 Release 2.0 is the fast grade: release 1.2's function, cycle for cycle, laid
 out anew at 1128.4 ps (886.2 MHz) in release 1.2's slot. X1 to X5 are the
-findings of the review of its plan. X6 and X7 are hazards that the first
+findings of the review of its plan. X6 to X9 are hazards that the first
 2.0 runs met.
 
 .. list-table::
