@@ -83,6 +83,20 @@ a bank row's ``held[5]`` (+40.0) and the record FIFO's entry clock-gate
 enables (+40.3), and the worst hold ones the record FIFO's scan inputs
 (+11.5 ps at FF). ``check_clock_nets.tcl`` passed on the tree, spare,
 balance and global-route databases (1,105 clock nets, then 1,471 with the
-balance buffers, all USE CLOCK and no other net). Its detailed route was
-started with ``make signoff CORES=8`` in the working tree and was still
-running when this record landed, so no routed figure is given here.
+balance buffers, all USE CLOCK and no other net).
+
+``make signoff CORES=8`` in the working tree then routed it:
+
+==============================  =========================================
+Detailed route                  0 violations, 2,866 s on 8 threads, 26 GB
+ECO stage, flow's extraction    \+16.5 ps at SS, -0.8 ps at FF before
+                                three threshold swaps, +4.4 ps after
+Final database                  49,768 standard cells, 3,541 SLVT (7.1%),
+                                35,160 um2
+==============================  =========================================
+
+These come from the flow's own extraction (release 1.0 read +12.8 and +5.0
+there, which the sign-off command matched). The sign-off command's run on
+this build was still going when this record landed, so this is no sign-off,
+and the build is the working tree's, with stages made at the commits above,
+not a release run from a clean checkout.

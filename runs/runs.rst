@@ -33,6 +33,7 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 18      b5393f4   2.0 global rte   -28.1     -561.8      \+14.7    0           n/a     35,166
 19      6fe4745   2.0 global rte   -30.0     -30.0       \+10.4    0           n/a     n/a
 19      8326d73   2.0 global rte   \+39.0    0           \+11.5    0           n/a     35,160
+19      8326d73   2.0 ECO, flow    \+16.5    0           \+4.4     0           0       35,160
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -85,4 +86,6 @@ worst functional path (the scan enable, which sign-off holds constant, read
 tree; its global-route row was built with the flow of b5393f4 and its hold is
 at FF (run record 18). Run 19's first row is the fourth release-run attempt
 in a clean clone, whose routing stage refused to start; its second row is the
-working tree's build with the flow of 8326d73 (run record 19).
+working tree's build with the flow of 8326d73, at global route and after the
+detailed route and ECO stage on the flow's extraction (hold at FF, DRC is the
+router's count; run record 19).

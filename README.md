@@ -14,7 +14,7 @@ and the same ports, pins, die and core, so either drops into the same slot.
 
 | Release | Grade | Core clock | State | Release run | Commit |
 |---|---|---|---|---|---|
-| 2.0 | fast | 886.2 MHz (1128.4 ps) | not signed off: no routed layout yet | runs/17 to 19 | none |
+| 2.0 | fast | 886.2 MHz (1128.4 ps) | not signed off: routed in the working tree, no release run yet | runs/17 to 19 | none |
 | 1.2 | base | 805.66 MHz (1241.2 ps) | signed off | runs/16 | 80157ab |
 | 1.1 | base | 805.66 MHz | signed off, replaced by 1.2 | runs/12 | f431d7c |
 | 1.0 | base | 805.66 MHz | signed off, replaced by 1.1 | runs/08 | 0906db1 |
@@ -27,8 +27,8 @@ releases).
 
 Release 2.0 is release 1.2's function at 886.2 MHz (1128.4 ps, 10% above the
 base grade) at the same SS corner, laid out anew to drop into release 1.2's
-slot. It is not signed off: no release run has reached detailed routing yet,
-and `tb/pending` lists it.
+slot. It is not signed off: no release run from a clean checkout has been
+completed yet, and `tb/pending` lists it.
 
 What stands:
 
@@ -61,6 +61,7 @@ Closure so far, at SS (run records 17 to 19):
 | Placement, after repair | +23.9 ps | +20.9 ps |
 | Clock tree, setup and hold | +29.9 ps, +8.4 ps at FF | +32.4 ps, +9.3 ps |
 | Global route, after repair | +39.0 ps, +11.5 ps at FF, TNS 0 | +16.4 ps, +13.5 ps |
+| Detailed route and ECO, flow's extraction | +16.5 ps, +4.4 ps at FF, 0 router violations | +12.8 ps, +5.0 ps |
 
 The release runs stopped on faults of the flow at the new period, each fixed
 before the next: clock nets left USE SIGNAL by the tree stage, hold padding
@@ -72,8 +73,12 @@ or more). With the padding limited to endpoints that can spare 180 ps of
 setup (commit 8326d73), the working tree's build reached +39.0 ps of setup at
 SS and +11.5 ps of hold at FF after the global route's repair, with no
 overflow, clock skew 52.3 ps after balancing, and every clock net USE CLOCK
-in each stage database; its detailed route was still running when this
-README landed. The next work is a release run from commit 8326d73 or later:
+in each stage database. Its detailed route ended with 0 violations (48
+minutes, 26 GB), and on the flow's extraction the ECO stage read +16.5 ps of
+setup at SS and +4.4 ps of hold at FF after three threshold swaps, with
+49,768 standard cells, 7.1% of them SLVT. These are the flow's figures, not
+the sign-off command's: its run on that build was still going when this
+README landed, and that build is the working tree's, not a release run. The next work is a release run from commit 8326d73 or later:
 `make signoff CORES=8` in a clean checkout with an empty `build/`, about
 100 minutes to the final database and 60 more for the sign-off and checks,
 then `signoff run signoff/asana_book_2_0.toml --release`.
