@@ -96,7 +96,28 @@ Final database                  49,768 standard cells, 3,541 SLVT (7.1%),
 ==============================  =========================================
 
 These come from the flow's own extraction (release 1.0 read +12.8 and +5.0
-there, which the sign-off command matched). The sign-off command's run on
-this build was still going when this record landed, so this is no sign-off,
-and the build is the working tree's, with stages made at the commits above,
-not a release run from a clean checkout.
+there, which the sign-off command matched).
+
+The sign-off command on that build (``signoff/asana_book_2_0.toml``, at
+commit dc64993's tree) ended in ``SIGNOFF FAIL asana_book_2_0: 28 passed;
+failed: frozen``. Setup +16.6 ps at SS and hold +4.4 ps, clock skew 52.8 ps,
+mean insertion 262.3 ps, clock-pin slew 46.0 ps, power 98.5 mW at the
+workload (estimate), IR drop 1.17%, and slack, clocks, electrical, sdc,
+equiv, rtl, gatesim, bench (latency 6 cycles, one update every 2 clocks),
+coverage, mutants, routing, DRC, LVS, grid, ir and power all passed. The
+frozen check passed ports and outline but failed pins (414 changes) and
+pin order (410)::
+
+    fail pins: 414 changes: rec_data[0] (was M4 213.54 156.048 213.624 156.072,
+      is M4 213.54 156.72 213.624 156.744), ...
+    fail pin_order: 410 changes: clk (was left edge after upd_data[55], is left
+      edge after upd_data[20]), ...
+
+The floorplan places every pin as release 1.2 has it, but ``flow_2_0/place.tcl``
+kept release 1.0's ``place_io`` after a first global placement, which orders
+the pins again by the placed cells. Release 2.0's placement must drop that
+call and its first placement pass, so that the pins of the die DEF stay; the
+layout, and so every figure above, will move with that change. It is not made
+in this record's commits, because its test is the next release run. The
+project checks of ``make signoff`` were stopped when this record landed and
+are not reported.

@@ -34,6 +34,7 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 19      6fe4745   2.0 global rte   -30.0     -30.0       \+10.4    0           n/a     n/a
 19      8326d73   2.0 global rte   \+39.0    0           \+11.5    0           n/a     35,160
 19      8326d73   2.0 ECO, flow    \+16.5    0           \+4.4     0           0       35,160
+19      dc64993   2.0 sign-off     \+16.6    0           \+4.4     0           0       35,160
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -88,4 +89,5 @@ at FF (run record 18). Run 19's first row is the fourth release-run attempt
 in a clean clone, whose routing stage refused to start; its second row is the
 working tree's build with the flow of 8326d73, at global route and after the
 detailed route and ECO stage on the flow's extraction (hold at FF, DRC is the
-router's count; run record 19).
+router's count), then the sign-off command on that build (SIGNOFF FAIL on the
+frozen pins and pin order alone; run record 19).

@@ -14,7 +14,7 @@ and the same ports, pins, die and core, so either drops into the same slot.
 
 | Release | Grade | Core clock | State | Release run | Commit |
 |---|---|---|---|---|---|
-| 2.0 | fast | 886.2 MHz (1128.4 ps) | not signed off: routed in the working tree, no release run yet | runs/17 to 19 | none |
+| 2.0 | fast | 886.2 MHz (1128.4 ps) | not signed off: frozen pins fail, no release run yet | runs/17 to 19 | none |
 | 1.2 | base | 805.66 MHz (1241.2 ps) | signed off | runs/16 | 80157ab |
 | 1.1 | base | 805.66 MHz | signed off, replaced by 1.2 | runs/12 | f431d7c |
 | 1.0 | base | 805.66 MHz | signed off, replaced by 1.1 | runs/08 | 0906db1 |
@@ -62,6 +62,7 @@ Closure so far, at SS (run records 17 to 19):
 | Clock tree, setup and hold | +29.9 ps, +8.4 ps at FF | +32.4 ps, +9.3 ps |
 | Global route, after repair | +39.0 ps, +11.5 ps at FF, TNS 0 | +16.4 ps, +13.5 ps |
 | Detailed route and ECO, flow's extraction | +16.5 ps, +4.4 ps at FF, 0 router violations | +12.8 ps, +5.0 ps |
+| Sign-off command (working tree, not a release run) | FAIL on frozen pins and pin order; setup +16.6 ps, hold +4.4 ps | PASS, +12.8 ps, +5.0 ps |
 
 The release runs stopped on faults of the flow at the new period, each fixed
 before the next: clock nets left USE SIGNAL by the tree stage, hold padding
@@ -76,9 +77,14 @@ overflow, clock skew 52.3 ps after balancing, and every clock net USE CLOCK
 in each stage database. Its detailed route ended with 0 violations (48
 minutes, 26 GB), and on the flow's extraction the ECO stage read +16.5 ps of
 setup at SS and +4.4 ps of hold at FF after three threshold swaps, with
-49,768 standard cells, 7.1% of them SLVT. These are the flow's figures, not
-the sign-off command's: its run on that build was still going when this
-README landed, and that build is the working tree's, not a release run. The next work is a release run from commit 8326d73 or later:
+49,768 standard cells, 7.1% of them SLVT. The sign-off command on that build
+gave `SIGNOFF FAIL asana_book_2_0: 28 passed; failed: frozen`: setup +16.6
+ps at SS, hold +4.4 ps, skew 52.8 ps, IR drop 1.17% and every other check
+passed, but the pins and their order differ from release 1.2's (414 and 410
+changes), because the placement stage still re-places the pins by the cells,
+as release 1.0's did. The fix is to drop that `place_io` call and the first
+placement pass in `flow_2_0/place.tcl`, and then to make the release run; both
+are the next work (run record 19). The next work is a release run from commit 8326d73 or later:
 `make signoff CORES=8` in a clean checkout with an empty `build/`, about
 100 minutes to the final database and 60 more for the sign-off and checks,
 then `signoff run signoff/asana_book_2_0.toml --release`.
