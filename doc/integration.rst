@@ -27,8 +27,9 @@ give what is fixed by its design and flow. For the top level:
   release 1.2's die (``flow_2_0/release_1_2_die.def``), and the sign-off's
   frozen check compares the final layout with it, so the top's floorplan and
   routing to the pins do not change.
-* ``clk`` must be 1128.4 ps at most. ``reg_clk`` and the shift clocks are
-  unchanged, and so are the register map and ``REVISION`` (0x12).
+* The ``clk`` period must be at least 1128.4 ps (886.2 MHz at most). ``reg_clk``
+  and the shift clocks are unchanged, and so are the register map and
+  ``REVISION`` (0x12).
 * Latency, throughput and stall are the same in cycles (6 cycles from update
   to record in the bench, one update every two clocks), so the latency in time
   falls from 7.45 to 6.77 ns.
@@ -578,29 +579,22 @@ Reset           Minimum low   After release
 ``reg_rst_n``   80 ns         the register port takes requests again
 ==============  ============  =============================================
 
-80 ns is 8 ``reg_clk`` or 64 ``clk`` cycles in ``func``, and it also covers
-``shift``, where ``clk`` runs at 10 ns. The ports of a domain close from the
-second edge of its clock after its reset falls, so a neighbour that is not reset
-sees no transfer from then on. The parser must wait for ``upd_ready`` after core
-reset rather than count cycles. A register request made during the sweep waits
-and is served afterwards. The outcome of each reset at each phase of a register
-transfer is tabulated in the Asana-BOOK interface, section Resets.
+Each reset must be held low for at least 80 ns (eight cycles of ``reg_clk`` at
+10 ns), which also covers ``shift``, where ``clk`` runs at 10 ns. The ports of a
+domain close from the second edge of its clock after its reset falls, so a
+neighbour that is not reset sees no transfer from then on. The parser must wait
+for ``upd_ready`` after core reset rather than count cycles. A register request
+made during the sweep waits and is served afterwards. The outcome of each reset
+at each phase of a register transfer is tabulated in the Asana-BOOK interface,
+section Resets.
 
 Scan
 ----
 
 Every register is on a chain, and no chain mixes clock domains. The 29 spare
 flops that release 1.2 left unused (see `Spare cells`_) stand outside the
-chains:
-
-=============  ===========  ======  ===============
-Chains         Clock        Flops   At ``scan_out``
-=============  ===========  ======  ===============
-0, 1, 2, 3, 6  ``clk``      574     as shifted in
-4, 5           ``clk``      573     inverted
-7              ``clk``      577     inverted
-8              ``reg_clk``  88      as shifted in
-=============  ===========  ======  ===============
+chains. The length of each chain and the polarity at ``scan_out`` are given in
+the Asana-BOOK interface, section Scan.
 
 The chains differ by up to four flops, because the six registers of release
 1.1 joined the chains that pass nearest to them, and the ``LOST_MASK`` register

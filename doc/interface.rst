@@ -280,7 +280,8 @@ A transfer is four-phase. The host sets ``reg_addr``, ``reg_we`` and
 ``reg_rdata`` is valid while ``reg_ack`` is high. The host then lowers
 ``reg_req``, the block lowers ``reg_ack``, and the host may start the next
 transfer once ``reg_ack`` is low. A transfer takes about eight ``reg_clk``
-cycles.
+cycles. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both low, and
+must run while ``reg_rst_n`` is low.
 
 Addresses count 32-bit words. Reads of an unused address return 0, and writes to
 it or to a read-only register are acknowledged and have no effect. Bits that the
@@ -360,8 +361,10 @@ first read after a register port reset.
 
 Counters are 32 bits wide and wrap. A read returns the value that the register
 held at some cycle between the request being taken at the port and ``reg_ack``
-rising. Core reset and ``CLEAR`` zero them. The
-configuration rows of both sides of a series are shared.
+rising. An update's events are counted by the time its record is offered, and
+``ACCEPTED`` and ``RECORDS`` count one cycle after the transfer. Core reset and
+``CLEAR`` zero them. The configuration rows of both sides of a series are
+shared.
 
 Meeting requests
 ----------------
@@ -417,7 +420,7 @@ Each reset is taken into its own clock domain through a three-stage chain. The
 port that the reset closes shuts one cycle before the logic behind it is reset,
 and opens only after that logic has left reset. A transfer that completes before
 the port shuts is lost with the logic. Both resets must be held low for at least
-80 ns (eight ``reg_clk`` cycles, 64 ``clk`` cycles). A register port reset must
+80 ns (eight cycles of ``reg_clk`` at 10 ns). A register port reset must
 outlast a round trip of request and acknowledge through both synchronizers
 (about five ``reg_clk`` cycles), so that the core has finished with the held
 request before the port can take a new one.
@@ -440,13 +443,13 @@ Register port reset alone (``reg_rst_n``)
   From the second ``reg_clk`` edge after ``reg_rst_n`` falls, ``reg_ack`` is low
   (a transfer can complete at that edge but at none after it), and the request to
   the core is withdrawn one cycle later. A request that the port has taken is held
-  for at least one ``reg_clk`` cycle, so in practice the core always sees it, and
-  a host that keeps ``reg_req`` high through the reset gets the access served
-  twice. An access that the
-  core has begun is finished, so a write takes effect whole or not at all and
-  never reaches another row. A new request is taken only after the core has
-  finished the old one. Updates, records, ``HOLD`` and ``LOST_MASK`` are not
-  affected.
+  for at least one ``reg_clk`` cycle, so the core sees it unless the core is in
+  reset or its sweep, when the request is withdrawn unserved. Otherwise a host
+  that keeps ``reg_req`` high through the reset gets the access served twice.
+  An access that the core has begun is finished, so a write takes effect whole
+  or not at all and never reaches another row. A new request is taken only after
+  the core has finished the old one. Updates, records, ``HOLD`` and
+  ``LOST_MASK`` are not affected.
 
 Both resets
   Both effects apply.
@@ -481,16 +484,17 @@ chain and hold 0. The eight ``clk`` chains and the
 ``reg_clk`` chain are balanced within their domain to four flops. Chains invert between flops,
 because the kit's scan flop has only an inverted output, so a chain with an odd
 number of flops delivers its data inverted at ``scan_out``. Both resets are held
-high while shifting. In this build the chains are:
+high while shifting. In release 1.2 the chains are:
 
 =============  ===========  ======  ===============
 Chains         Clock        Flops   At ``scan_out``
 =============  ===========  ======  ===============
-0, 1, 3, 6     ``clk``      574     as shifted in
-2, 4, 5        ``clk``      573     inverted
+0, 1, 2, 3, 6  ``clk``      574     as shifted in
+4, 5           ``clk``      573     inverted
 7              ``clk``      577     inverted
 8              ``reg_clk``  88      as shifted in
 =============  ===========  ======  ===============
 
-The chain order is written by the flow next to the routed database, and it
-changes when the layout is rebuilt.
+The chains of release 2.0 are those that its flow writes. The chain order is
+written by the flow next to the routed database, and it changes when the layout
+is rebuilt.

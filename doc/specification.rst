@@ -405,20 +405,22 @@ path. ``upd_ready`` stays low during the sweep, and a register request waits
 until it ends. The outcome of each reset alone at each phase of a transfer is
 tabulated in the interface specification (section Resets).
 
-Both resets must be held low for at least 80 ns (8 ``reg_clk`` cycles, 64
-``clk`` cycles). The register port reset sets the length. Its synchronizer takes
+Both resets must be held low for at least 80 ns (eight cycles of ``reg_clk`` at
+10 ns). The register port reset sets the length. Its synchronizer takes
 up to four ``reg_clk`` edges (40 ns) until ``request`` is withdrawn, because the
 first edge may come just after the input falls. The core then needs up to about
 ten ``clk`` cycles (12.4 ns) to see the withdrawal through its synchronizer,
-finish a configuration word write and lower ``core_ack``. ``core_ack`` must be low
-before ``reg_port`` leaves reset, because the reset clears the acknowledge
-synchronizer. With a shorter reset, that synchronizer would read a stale low for
-two cycles after release, ``reg_port`` would take a new request while the old
-acknowledge is still high, and the new transfer would return the old read data.
-The sum is about 53 ns, rounded up to eight cycles. The core domain alone needs
-four edges to enter reset and one in reset (about 6 ns, or 50 ns in ``shift``
-where ``clk`` runs at 10 ns), and it takes the same 80 ns so that one chip reset
-pulse serves both domains.
+finish a configuration word write and lower ``core_ack``. The acknowledge
+synchronizer has no reset, so that the port still sees the core's acknowledge of
+the withdrawn request. That acknowledge must have left the synchronizer before
+the port can take a new request, or the new request would be answered by it with
+the old read data. The sum is about 53 ns, rounded up to eight ``reg_clk``
+cycles. A reset that long leaves ``core_ack`` low at release, and both stages
+of the acknowledge synchronizer hold the low by the fourth ``reg_clk`` edge after
+it, the first at which the port can take a request. The core
+domain alone needs four edges to enter reset and one in reset (about 6 ns, or
+50 ns in ``shift`` where ``clk`` runs at 10 ns), and it takes the same 80 ns so
+that one chip reset pulse serves both domains.
 
 Scan and clock gating
 ---------------------
@@ -750,10 +752,10 @@ The hold nets are the macro inputs: per bank 256 write-data bits, 6 address bits
 and the enables (about 267 nets, shared by the four macros), 74 for the series
 state, 74 for each pool slot and 73 for the configuration, about 1,500 in all.
 The placed total of about 48,000 is close to the required 50,000.
-``WINDOW_LEVELS`` (32 planned, 24 to 32 accepted) can only lower it. Below 32 the
-four banks keep their macros and hold ``WINDOW_LEVELS/4`` levels each, and the
-ring head counts modulo ``WINDOW_LEVELS``. It is set after the first full-size
-synthesis.
+``WINDOW_LEVELS`` is 24, 28 or 32 (32 planned), and a smaller value can only
+lower it. Below 32 the four banks keep their macros and hold
+``WINDOW_LEVELS/4`` levels each, and the ring head counts modulo
+``WINDOW_LEVELS``. It is set after the first full-size synthesis.
 
 Verification plan
 -----------------
