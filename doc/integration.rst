@@ -640,18 +640,18 @@ for distance, and a TIEHI and a TIELO. Each region adds the gates that its own
 logic uses most. The flow writes the place of every group to
 ``build/eco/spare_map.txt``.
 
-=====================  ======  =====  ==========================================
-Region                 Groups  Cells  Added to each group
-=====================  ======  =====  ==========================================
-ingress                2       28     nothing
-modify and forwarding  3       48     XOR2, MAJ (adder bits and carries)
-publisher, record FIFO 5       80     AO22, AOI22 (selects among candidates)
-re-center and pool     6       96     NOR2, AOI22 (masks and compares)
-bank rows (4 banks)    12      192    AOI22, OAI22 (level enables and merges)
-register port          2       30     AO22 (read select)
-revision constants     8       8      one tie of the other value beside each
-                                      ``REVISION`` bit
-=====================  ======  =====  ==========================================
+======================  ======  =====  ==========================================
+Region                  Groups  Cells  Added to each group
+======================  ======  =====  ==========================================
+ingress                 2       28     nothing
+modify and forwarding   3       48     XOR2, MAJ (adder bits and carries)
+publisher, record FIFO  5       80     AO22, AOI22 (selects among candidates)
+re-center and pool      6       96     NOR2, AOI22 (masks and compares)
+bank rows (4 banks)     12      192    AOI22, OAI22 (level enables and merges)
+register port           2       30     AO22 (read select)
+revision constants      8       8      one tie of the other value beside each
+                                       ``REVISION`` bit
+======================  ======  =====  ==========================================
 
 By kind, the 482 cells are 30 SDFHx1 flops, 60 INVx2, 30 BUFx2, 60 NAND2x1, 66
 NOR2x1, 30 AOI21x1, 30 OAI21x1, 23 AOI22x1, 12 OAI22x1, 37 AO22x1, 33 XOR2x1, 3

@@ -479,8 +479,7 @@ Scan
 ----
 
 With ``scan_en`` high every register shifts, the memories are neither read nor
-written, and every clock gate is open. The spare flops of release 1.1 are on no
-chain and hold 0. The eight ``clk`` chains and the
+written, and every clock gate is open. Spare flops are on no chain and hold 0. The eight ``clk`` chains and the
 ``reg_clk`` chain are balanced within their domain to four flops. Chains invert between flops,
 because the kit's scan flop has only an inverted output, so a chain with an odd
 number of flops delivers its data inverted at ``scan_out``. Both resets are held
