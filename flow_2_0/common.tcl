@@ -82,63 +82,6 @@ proc read_liberty_files {} {
   }
 }
 
-# Pin placement
-#
-# Updates and the core clock enter on the west edge and records leave on the
-# east edge, both within the middle band. The register port, scan and the
-# resets use the south corridor between the two lower bank blocks. The band
-# and the corridor are found from the placed window store macros.
-proc place_io {} {
-  global pin_layer_horizontal pin_layer_vertical macro_halo
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set die [$block getDieArea]
-  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-
-  set band_bottom [$core yMin]
-  set band_top [$core yMax]
-  set corridor_left [$core xMin]
-  set corridor_right [$core xMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box yMax] < $middle_y} {
-      set band_bottom [expr {max($band_bottom, [$box yMax])}]
-      if {[$box xMax] < $middle_x} {
-        set corridor_left [expr {max($corridor_left, [$box xMax])}]
-      } else {
-        set corridor_right [expr {min($corridor_right, [$box xMin])}]
-      }
-    } else {
-      set band_top [expr {min($band_top, [$box yMin])}]
-    }
-  }
-  set band [format "%.3f-%.3f" [expr {double($band_bottom) / $dbu + $macro_halo}] \
-    [expr {double($band_top) / $dbu - $macro_halo}]]
-  set corridor [format "%.3f-%.3f" [expr {double($corridor_left) / $dbu + $macro_halo}] \
-    [expr {double($corridor_right) / $dbu - $macro_halo}]]
-  puts "Pins: middle band $band um, south corridor $corridor um"
-
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]]
-  lassign [$grid getGridPatternY 0] origin count step
-  set clock_y [expr {[$die yMin] + ([$die yMax] - [$die yMin]) / 2}]
-  set clock_y [expr {$clock_y - ($clock_y - $origin) % $step}]
-  place_pin -pin_name clk -layer $pin_layer_horizontal \
-    -location [list [expr {double([$die xMin]) / $dbu}] [expr {double($clock_y) / $dbu}]] \
-    -pin_size {0.240 0.024} -force_to_die_boundary
-
-  set_io_pin_constraint -region left:$band -pin_names [get_ports {upd_*}]
-  set_io_pin_constraint -region right:$band -pin_names [get_ports {rec_*}]
-  set_io_pin_constraint -region bottom:$corridor \
-    -pin_names [get_ports {reg_* scan_* rst_n}]
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance 2 -min_distance_in_tracks
-}
-
 # Wire parasitics
 proc set_flow_parasitics {} {
   source [platform_file setRC.tcl]

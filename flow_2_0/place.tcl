@@ -72,10 +72,9 @@ if {$part eq "global"} {
 
   # Global placement
   #
-  # The first pass only gives place_io the cell positions to order the pins by.
+  # The pins stay where the floorplan put them, at release 1.2's places, so
+  # that release 2.0 takes release 1.2's slot at the top level.
   buffer_ports
-  global_placement -density $place_density
-  place_io
   global_placement -density $place_density -timing_driven -routability_driven
   step_done global_placement
   report_placed_timing "global placement"
