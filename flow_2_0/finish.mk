@@ -139,16 +139,16 @@ finish: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 # They are written from the released database, FINAL. Each Liberty view
 # comes from a session with its corner alone.
 $(VIEWS)/$(DESIGN)_slow.lib: $(STAMPS)/final_views.sha | $(FINAL)/final.odb
-	$(call final_run,flow_2_0/views.tcl,views_slow,VIEW_PART=timing VIEW_CORNER=slow VIEW_MODE=func)
+	$(call final_run,flow_2_0/views.tcl,views_slow,VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEW_PART=timing VIEW_CORNER=slow VIEW_MODE=func)
 
 $(VIEWS)/$(DESIGN)_fast.lib: $(STAMPS)/final_views.sha | $(FINAL)/final.odb
-	$(call final_run,flow_2_0/views.tcl,views_fast,VIEW_PART=timing VIEW_CORNER=fast VIEW_MODE=func)
+	$(call final_run,flow_2_0/views.tcl,views_fast,VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEW_PART=timing VIEW_CORNER=fast VIEW_MODE=func)
 
 $(VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/final_views.sha | $(FINAL)/final.odb
-	$(call final_run,flow_2_0/views.tcl,views_func,VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=func)
+	$(call final_run,flow_2_0/views.tcl,views_func,VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=func)
 
 $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/final_views.sha | $(FINAL)/final.odb
-	$(call final_run,flow_2_0/views.tcl,views_shift,VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=shift)
+	$(call final_run,flow_2_0/views.tcl,views_shift,VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEW_PART=constraints VIEW_CORNER=slow VIEW_MODE=shift)
 
 $(VIEWS)/$(DESIGN)_slow.spef: $(VIEWS)/$(DESIGN)_slow.lib ;
 $(VIEWS)/$(DESIGN)_fast.spef: $(VIEWS)/$(DESIGN)_fast.lib ;
@@ -259,7 +259,7 @@ check-clock-nets-selftest: $(FINAL)/final.odb
 	        openroad -exit -no_init $(CLOCK_NET_WORK)/selftest/retype.tcl > $(CLOCK_NET_WORK)/selftest/retype.log 2>&1; \
 	    if env CHECK_DB=$(CURDIR)/$(CLOCK_NET_WORK)/selftest/signal.odb openroad -exit -no_init flow_2_0/check_clock_nets.tcl \
 	        > $(CLOCK_NET_WORK)/selftest/signal.log 2>&1; then echo "check_clock_nets passed $$net as USE SIGNAL"; exit 1; fi; \
-	    grep "^FAIL $$net is on the clock network but USE SIGNAL" $(CLOCK_NET_WORK)/selftest/signal.log
+	    grep -Fx "FAIL $$net is on the clock network but USE SIGNAL" $(CLOCK_NET_WORK)/selftest/signal.log
 	@if env CHECK_DB=$(CURDIR)/$(CLOCK_NET_WORK)/selftest/missing.odb openroad -exit -no_init flow_2_0/check_clock_nets.tcl \
 	    > $(CLOCK_NET_WORK)/selftest/missing.log 2>&1; then echo "check_clock_nets passed a missing database"; exit 1; fi
 	@echo "check_clock_nets fails as it should"

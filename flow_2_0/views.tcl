@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 set part [flow_setting VIEW_PART timing]
 set corner [flow_setting VIEW_CORNER slow]
 set mode [flow_setting VIEW_MODE func]
-set views_dir [file normalize [flow_setting VIEWS_DIR $root/build/views]]
+set views_dir [file normalize [flow_setting VIEWS_DIR $root/build/r20/views]]
 file mkdir $views_dir
 
 # One corner a session
