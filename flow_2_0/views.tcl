@@ -145,7 +145,7 @@ if {$part eq "timing"} {
 
   set channel [open $views_dir/${design}_$mode.sdc w]
   puts $channel "# Asana-BOOK $mode mode for the top level (ps, fF)"
-  puts $channel "# Written by flow/views.tcl from the routed block. Port delays include the clock arrival at the"
+  puts $channel "# Written by flow_2_0/views.tcl from the routed block. Port delays include the clock arrival at the"
   puts $channel "# register nearest the mean arrival, at the $corner corner, late for -max and early for -min:"
   dict for {clock sides} $arrivals {
     dict for {side pins} $sides {
