@@ -441,8 +441,8 @@ Release 2.0
 
 Release 2.0 is the fast grade: release 1.2's function, cycle for cycle, laid
 out anew at 1128.4 ps (886.2 MHz) in release 1.2's slot. X1 to X5 are the
-findings of the review of its plan. X6 to X9 are hazards that the first
-2.0 runs met.
+findings of the review of its plan. X6 to X11 are hazards that the 2.0 runs
+met.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +488,10 @@ findings of the review of its plan. X6 to X9 are hazards that the first
      - coverage (3 of 3 items) and mutants (2 of 2) pass at 1.1284 ns in CI.
        The command set mutants 90 and 96 aside by its own rule (a RAM's idle
        pins, unused reads, order of words or scan mode) and did not count 3
-       points in constant code; no survivor was reported
+       points in constant code; no survivor was reported there. In run 20
+       mutants passed with one survivor among the control mutants (105,
+       ``rtl/reg_core.sv`` line 280, the counters' shared clock-gate enable),
+       listed in run record 20 and the README
    * - X4
      - Every file that carries the period must carry release 2.0's, and none
        that release 1.x reads may change. A shared SDC or setting would move
@@ -532,7 +535,9 @@ findings of the review of its plan. X6 to X9 are hazards that the first
      - The spare stage runs after the tree (``4_1_spares``), and each spare
        flop takes the leaf net of its nearest register.
      - balance stage of runs 18 and 19 (52.3 to 53.7 ps with the spares);
-       the project's clock-tree check has not yet run on a routed 2.0 layout
+       the project's clock-tree check on run 20's routed layout (clk register
+       skew 73.4 ps, latest 317.9 ps at SS; passes at SS, TT and FF in both
+       modes)
    * - X8
      - Clock nets must be USE CLOCK from the stage that makes them. Release
        1.2's flow turned five of release 1.1's leaf nets from USE SIGNAL to
@@ -548,8 +553,11 @@ findings of the review of its plan. X6 to X9 are hazards that the first
        (``flow_2_0/clock_types.tcl``).
      - traced on copies of release 1.1's database (run record 18);
        ``check_clock_nets.tcl`` on the tree, spare, balance and global-route
-       databases of run 19's build at 8326d73 (all pass). The ``make`` target
-       and its self-test need the final database and have not run yet
+       databases of run 19's build at 8326d73 (all pass); ``make
+       check-clock-nets`` on every stage database of run 20 from the tree to
+       the final one (1,467 clock nets, all USE CLOCK), and its self-test,
+       which fails a copy of the final database with one clock net retyped
+       USE SIGNAL
    * - X9
      - The flow pads an input whose hold slack is under 40 ps with delay
        cells on the port's own net. At 1128.4 ps three of them on
@@ -567,3 +575,23 @@ findings of the review of its plan. X6 to X9 are hazards that the first
        and cells made outside that session crash the router.
      - run records 18 and 19: the global route of 8326d73 reads +39.0 ps of
        setup and +11.5 ps of hold at FF after repair
+   * - X10
+     - The drop-in needs release 1.2's pins in the final layout, not only in
+       the floorplan. A pin placer run after the floorplan orders the pins
+       by the placed cells, and the frozen check then fails pins and pin
+       order.
+     - serious
+     - The floorplan takes every signal pin from release 1.2's DEF, and no
+       later stage places pins: the placement stage buffers the ports and
+       runs one timed global placement.
+     - ``frozen`` of run 20 (ports, pins, pin order and outline, 4 of 4);
+       the 496 pin shapes of the tree database equal the DEF's
+   * - X11
+     - Release 2.0's hand-off views must not be written into release 1.2's
+       view folder, where they would replace 1.2's views and leave 2.0's
+       checks reading nothing.
+     - moderate
+     - Each view session gets its folder (``build/r20/views``) from make, and
+       that is also the script's default.
+     - ``check-views``, its self-test and ``check-withdrawn-views`` of run
+       20 at f370c4c, on the views in ``build/r20/views``

@@ -18,15 +18,15 @@ Release 2.0, the fast grade
 ---------------------------
 
 Release 2.0 runs the function of release 1.2, cycle for cycle, at 886.2 MHz
-(``clk`` period 1128.4 ps), laid out anew in release 1.2's slot. It is not
-signed off yet and has no routed layout (run record 19), so the notes below
-give what is fixed by its design and flow. For the top level:
+(``clk`` period 1128.4 ps), laid out anew in release 1.2's slot. ``make
+signoff`` from a clean checkout passes for it (run record 20), but it is not
+released yet. For the top level:
 
 * The ports, the pin shapes, layers and order, the die (213.624 x 317.790 um)
   and the core are release 1.2's. The floorplan reads them from a DEF of
   release 1.2's die (``flow_2_0/release_1_2_die.def``), and the sign-off's
-  frozen check compares the final layout with it, so the top's floorplan and
-  routing to the pins do not change.
+  frozen check compares the final layout with it (no change in run 20), so
+  the top's floorplan and routing to the pins do not change.
 * The ``clk`` period must be at least 1128.4 ps (886.2 MHz at most). ``reg_clk``
   and the shift clocks are unchanged, and so are the register map and
   ``REVISION`` (0x12).
@@ -36,8 +36,16 @@ give what is fixed by its design and flow. For the top level:
 * The port budgets are the specification's, in picoseconds, as before
   (``upd_*`` 500 ps, ``rec_*`` 620 ps, ``reg_*`` 4.5 ns), so they take a larger
   share of the shorter period. The clock arrivals that the hand-off SDCs add
-  to the port delays will be release 2.0's own, from its routed layout. Until
-  its release run, plan with release 1.2's and expect them to move.
+  to the port delays are release 2.0's own, at the slow corner (run 20):
+
+  ==============  ===============  ===============
+  Clock           Late (ps)        Early (ps)
+  ==============  ===============  ===============
+  ``clk``         277.6              233.7
+  ``reg_clk``     170.8              148.7
+  ==============  ===============  ===============
+
+  The table in `Port timing`_ gives release 1.2's.
 * Inside, everything is new: placement, clock tree, scan chains and their
   lengths, and the spare cells (482 in 30 groups of release 1.1's kinds,
   tied and outside the chains, listed in ``build/r20/layout/spare_map.txt``

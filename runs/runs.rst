@@ -35,6 +35,8 @@ Run     Commit    Stage reached    WNS (ps)  TNS (ps)    Hold      Overflow    D
 19      8326d73   2.0 global rte   \+39.0    0           \+11.5    0           n/a     35,160
 19      8326d73   2.0 ECO, flow    \+16.5    0           \+4.4     0           0       35,160
 19      dc64993   2.0 sign-off     \+16.6    0           \+4.4     0           0       35,160
+20      8a8bf89   2.0 global rte   \+39.1    0           \+14.7    0           n/a     35,185
+20      8a8bf89   2.0 sign-off     \+10.3    0           \+3.4     0           0       35,185
 ======  ========  ===============  ========  ==========  ========  ==========  ======  ===========
 
 Run 01 slack is on the synthesized database with ideal clocks and no wires.
@@ -55,7 +57,7 @@ leaves, threshold swaps and trimming the tree), 08 (release run of 1.0), 09
 (release run of 1.2 with release 1.1's clock at p5_lost), 16 (release run of
 1.2 with a spare leaf buffer at p5_lost), 17 (release 1.2's RTL placed at
 1128.4 ps), 18 (release 2.0's first build to global route), 19 (release 2.0's
-release-run attempts).
+release-run attempts), 20 (release 2.0's make signoff from a clean checkout).
 
 Run 09 figures come from OpenROAD's extraction of the patched routed layout
 before any repair (hold at FF). Both of its rows were built from commit 7387fc3
@@ -90,4 +92,8 @@ in a clean clone, whose routing stage refused to start; its second row is the
 working tree's build with the flow of 8326d73, at global route and after the
 detailed route and ECO stage on the flow's extraction (hold at FF, DRC is the
 router's count), then the sign-off command on that build (SIGNOFF FAIL on the
-frozen pins and pin order alone; run record 19).
+frozen pins and pin order alone; run record 19). Run 20 is ``make signoff`` for release 2.0 from a
+clean clone of 8a8bf89 with an empty ``build/``: global route after repair
+(hold at FF) and the sign-off command on the final layout (SIGNOFF PASS, every
+project check passing once f370c4c mended three of their targets, on the same
+build; run record 20). Its area is the stage's design area.

@@ -14,7 +14,7 @@ and the same ports, pins, die and core, so either drops into the same slot.
 
 | Release | Grade | Core clock | State | Release run | Commit |
 |---|---|---|---|---|---|
-| 2.0 | fast | 886.2 MHz (1128.4 ps) | not signed off: frozen pins fail, no release run yet | runs/17 to 19 | none |
+| 2.0 | fast | 886.2 MHz (1128.4 ps) | `make signoff` passes (SIGNOFF PASS and every project check); not released | runs/20 | none |
 | 1.2 | base | 805.66 MHz (1241.2 ps) | signed off | runs/16 | 80157ab |
 | 1.1 | base | 805.66 MHz | signed off, replaced by 1.2 | runs/12 | f431d7c |
 | 1.0 | base | 805.66 MHz | signed off, replaced by 1.1 | runs/08 | 0906db1 |
@@ -27,69 +27,67 @@ releases).
 
 Release 2.0 is release 1.2's function at 886.2 MHz (1128.4 ps, 10% above the
 base grade) at the same SS corner, laid out anew to drop into release 1.2's
-slot. It is not signed off: no release run from a clean checkout has been
-completed yet, and `tb/pending` lists it.
+slot. `make signoff CORES=8` from a clean checkout with an empty `build/`
+(run 20) gave `SIGNOFF PASS asana_book_2_0: 29 passed`, and, once commit
+f370c4c had mended three project targets, every project check passed on the
+same build. Release 2.0 is not released: `signoff run
+signoff/asana_book_2_0.toml --release` has not been run, and no release
+commit names the build.
 
-What stands:
-
-- The RTL is release 1.2's, unchanged. Placed at 1128.4 ps with the released
-  flow, every functional path was within 5% of the period (worst +0.1 ps, a
-  series-state read into the modify stage), so no RTL change and no new
-  stage was needed, and the locked testbench's cycle timing holds (run
-  record 17). Its synthesized netlist is release 1.2's, gate for gate.
-- The locked testbench and model pass at 1.1284 ns with
-  `signoff/asana_book_2_0.toml`: bench, coverage and mutants, latency 6 cycles
-  (6.77 ns, against 7.45 ns in release 1.2) and one update every two clocks.
+- The RTL is release 1.2's, unchanged, and so is its synthesized netlist,
+  gate for gate. Placed at 1128.4 ps with the released flow, every functional
+  path was within 5% of the period (run record 17), so no RTL change and no
+  new stage was needed, and the locked testbench's cycle timing holds.
 - Release 2.0 has its own flow, SDCs and settings (`flow_2_0/`), design
   description (`design_2_0.json`), sign-off configuration, record rows and
   build folder (`build/r20`). Its floorplan reads release 1.2's die, rows and
-  pins from `flow_2_0/release_1_2_die.def`, and the configuration's
-  `[frozen]` table keeps ports, pins, pin order and outline against it. With
-  release 1.2's own final database, that check passes with 0 changes.
-- Spare cells as in release 1.1: 482 in 30 groups (1.01% of the placed
-  cells), tied, outside the scan chains, added after the clock tree.
+  pins from `flow_2_0/release_1_2_die.def`, the placement keeps the pins
+  there, and the configuration's `[frozen]` table keeps ports, pins, pin
+  order and outline against it.
+- Spare cells as in release 1.1: 482 in 30 groups, tied, outside the scan
+  chains, added after the clock tree.
 - Every clock net is USE CLOCK from the stage that makes it
   (`make check-clock-nets`). The step that retyped five leaf nets in release
   1.2 is `global_route -start_incremental` in `eco/metal.tcl`.
 - Releases 1.0 to 1.2 read exactly what they read at commit ed48320 (see
   Input identity below).
 
-Closure so far, at SS (run records 17 to 19):
+### Release 2.0 targets and results
 
-| Stage | Release 2.0, 1128.4 ps | Release 1.0, 1241.2 ps |
-|---|---|---|
-| Placement, after repair | +23.9 ps | +20.9 ps |
-| Clock tree, setup and hold | +29.9 ps, +8.4 ps at FF | +32.4 ps, +9.3 ps |
-| Global route, after repair | +39.0 ps, +11.5 ps at FF, TNS 0 | +16.4 ps, +13.5 ps |
-| Detailed route and ECO, flow's extraction | +16.5 ps, +4.4 ps at FF, 0 router violations | +12.8 ps, +5.0 ps |
-| Sign-off command (working tree, not a release run) | FAIL on frozen pins and pin order; setup +16.6 ps, hold +4.4 ps | PASS, +12.8 ps, +5.0 ps |
+Figures are from run 20, from the sign-off command unless the run column
+names a project check. Those that rest on the SRAMs' typical-only views are
+estimates.
 
-The release runs stopped on faults of the flow at the new period, each fixed
-before the next: clock nets left USE SIGNAL by the tree stage, hold padding
-cells on `rec_ready`'s net that took 69 ps from the record FIFO's output
-enable, a router crash on padding cells made outside its incremental session,
-and padding stacked on an endpoint whose setup could not spare it (-30.0 ps at
-global route on `u_record_fifo.out_data[223]`, all other endpoints +39.0 ps
-or more). With the padding limited to endpoints that can spare 180 ps of
-setup (commit 8326d73), the working tree's build reached +39.0 ps of setup at
-SS and +11.5 ps of hold at FF after the global route's repair, with no
-overflow, clock skew 52.3 ps after balancing, and every clock net USE CLOCK
-in each stage database. Its detailed route ended with 0 violations (48
-minutes, 26 GB), and on the flow's extraction the ECO stage read +16.5 ps of
-setup at SS and +4.4 ps of hold at FF after three threshold swaps, with
-49,768 standard cells, 7.1% of them SLVT. The sign-off command on that build
-gave `SIGNOFF FAIL asana_book_2_0: 28 passed; failed: frozen`: setup +16.6
-ps at SS, hold +4.4 ps, skew 52.8 ps, IR drop 1.17% and every other check
-passed, but the pins and their order differ from release 1.2's (414 and 410
-changes), because the placement stage still re-places the pins by the cells,
-as release 1.0's did. The fix is to drop that `place_io` call and the first
-placement pass in `flow_2_0/place.tcl`, and then to make the release run; both
-are the next work (run record 19). The next work is a release run from commit 8326d73 or later:
-`make signoff CORES=8` in a clean checkout with an empty `build/`, about
-100 minutes to the final database and 60 more for the sign-off and checks,
-then `signoff run signoff/asana_book_2_0.toml --release`.
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 886.2 MHz (1128.4 ps) | setup +10.3 ps | runs/20 |
+| Hold, every corner and mode | 0 ps | +3.4 ps at FF | runs/20 |
+| Throughput | one update every 2 clocks | 2.0 cycles | bench, runs/20 |
+| Latency, no re-center or backpressure | at most 9 cycles | 6 cycles (6.77 ns) | bench, runs/20 |
+| Macros | 22 | 22 (16 + 5 + 1); withdrawn-shape check passes on the netlists, databases and views | runs/20 |
+| Placed cells | about 50,000 | 50,023 (44,681 synthesized) | runs/20 |
+| Drop-in: ports, pins, pin order, outline | release 1.2's | equal (`frozen`, 4 of 4) | runs/20 |
+| Clock skew at registers | 80 ps | 63.4 ps; 73.4 ps at SS by the own check | runs/20 |
+| Clock insertion delay | 350 ps | 255.6 ps mean at SS; 317.9 ps latest by the own check | runs/20 |
+| Clock-pin slew at TT | 60 ps | 44.5 ps worst | runs/20 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | runs/20 |
+| SLVT share | at most 25% of cells | 7.1% (3,538 of 50,023) | own check, runs/20 |
+| Static IR drop per rail | 3% | 1.29% (9.0 mV, estimate) | runs/20 |
+| Power at the workload | | 98.6 mW, 85.1 mW of it in macros (estimate) | runs/20 |
+| Flops behind clock gates | at least 90% | 96.9% of 4,711 | own check, runs/20 |
+| Idle standard-cell power | at most 15% of full load | 5.6% (0.70 of 12.51 mW) | own check, runs/20 |
+| Scan shift | every chain | 9 chains, 4,681 flops, 0 mismatches | own check, runs/20 |
 
-![Release 2.0 at global route (run 19, commit 8326d73): updates enter on the west edge, the series-state, pool and configuration memories stand in the west of the middle band, and records leave on the east edge; the sixteen window-store macros sit in the four corners](runs/asana_book_2_0_grt.png)
+Known limits of release 2.0, none of them a failing check: the sign-off's
+mutants check (100% of the mutants it judges and 95% of the control mutants
+killed) left control mutant 105 alive, which inverts the comparison in
+`counter_enable | (increment[k] != 6'd0)` (`rtl/reg_core.sv` line 280) and so
+opens the counters' shared clock gate in more cycles. Each counter keeps its
+own gate with the right enable, so by reading the RTL (not by a proof) the
+counts do not change; the locked testbench cannot be given a test for it. As
+in release 1.2, the 30 spare flops are on no scan chain.
+
+![Routed layout of release 2.0 (run 20, commit 8a8bf89): updates enter on the west edge, the series-state, pool and configuration memories stand in the west of the middle band, and records leave on the east edge; the sixteen window-store macros sit in the four corners. Clock nets in colour (make picture)](runs/asana_book_2_0_layout.png)
 
 
 ## Release 1.2, the base grade
